@@ -136,14 +136,21 @@ proc loads_center {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
-# Leaf nets for registers on the tree's upper nets
-# The root clocks the unit gates and a few free registers (holds, reset
-# synchronizers) together, so the builder leaves those registers on nets
-# that span the die. Each cluster of them gets its own leaf buffer at its
-# centre: at most 16 sinks within a 120 um box, driven by a clkbuf_8.
+# Leaf nets
+# The global router keeps a clock net on met3 and met4 only when no clock
+# pin hangs on it, so a net of the tree that clocks a register or a gate
+# directly is routed on met1 and met2 like a signal. Run r08 had 800 um of
+# met1 on one such upper net (0.65 ns at ss) and 1.3 mm leaf nets in the
+# unpacker (294 ps at tt). So every register or gate on a net that also
+# feeds the tree, and every leaf net wider than 500 um, is split into
+# clusters of at most 16 sinks within 120 um, each behind a clkbuf_8 at its
+# centre. The root's and the line buffer's registers are clustered so on
+# every leaf net, as in run r08. Macros stay on their bank gate, and the
+# bank gates on their nets.
 set ::leaf_cell sky130_fd_sc_hd__clkbuf_8
 set ::leaf_fanout 16
 set ::leaf_span 120.0
+set ::leaf_net_span 500.0
 
 proc leaf_clusters {loads} {
   set clusters {}
@@ -170,31 +177,111 @@ proc leaf_clusters {loads} {
   return [lmap cluster $clusters {lindex $cluster 4}]
 }
 
-proc split_leaves {} {
-  set groups [clock_groups]
-  set count 0
-  foreach name {root u_linebuf_gate/u_cell} {
-    if {![dict exists $groups $name]} continue
-    set by_net [dict create]
-    foreach iterm [dict get $groups $name] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      dict lappend by_net [[$iterm getNet] getName] $iterm
+proc is_leaf_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  if {[is_clock_gate $inst]} {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
     }
-    foreach net_name [dict keys $by_net] {
-      set loads [dict get $by_net $net_name]
-      set net [[lindex $loads 0] getNet]
-      set inputs [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-      if {$inputs == [llength $loads] && [llength [leaf_clusters $loads]] == 1} continue
-      foreach cluster [leaf_clusters $loads] {
-        insert_buffer -buffer_cell $::leaf_cell -net $net_name \
-          -load_pins [lmap iterm $cluster {sta::find_pin [$iterm getName]}] \
-          -location [loads_center $cluster] -buffer_name leaf_$count -net_name leaf_net_$count
-        incr count
+    foreach sink [branch_sinks [[$inst findITerm GCLK] getNet]] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        return 0
       }
     }
+    return 1
   }
-  puts "clock leaves: $count leaf buffers for registers on shared nets"
+  return [$iterm isClocked]
+}
+
+proc drives_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc loads_span {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_leaves {} {
+  set block [ord::get_db_block]
+  set groups [clock_groups]
+  set clustered {}
+  foreach name {root u_linebuf_gate/u_cell} {
+    foreach iterm [dict get $groups $name] {
+      dict set clustered [[$iterm getNet] getName] 1
+    }
+  }
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaves {}
+    set stages 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_leaf_pin $iterm]} {
+        lappend leaves $iterm
+      } elseif {[is_clock_buffer $inst] && [drives_net $inst]} {
+        incr stages
+      }
+    }
+    if {![llength $leaves]} continue
+    if {!$stages && [loads_span $leaves] <= $::leaf_net_span &&
+        !([dict exists $clustered [$net getName]] && [llength [leaf_clusters $leaves]] > 1)} continue
+    lappend splits [list [$net getName] $leaves]
+  }
+  set count 0
+  foreach split $splits {
+    lassign $split net_name leaves
+    foreach cluster [leaf_clusters $leaves] {
+      insert_buffer -buffer_cell $::leaf_cell -net $net_name \
+        -load_pins [lmap iterm $cluster {sta::find_pin [$iterm getName]}] \
+        -location [loads_center $cluster] -buffer_name leaf_$count -net_name leaf_net_$count
+      incr count
+    }
+  }
+  puts "clock leaves: $count leaf buffers on [llength $splits] nets"
+  foreach split $splits {
+    puts "  [lindex $split 0]: [llength [lindex $split 1]] sinks"
+  }
   detailed_placement
+}
+
+# Clock input buffer
+# The tree's root buffer sits in the middle of the band, 0.8 mm from the clk
+# pin, and the port's drive gave it a 0.57 ns input slew at ss in run r08.
+# A clkbuf_16 beside the pin drives that wire instead.
+proc buffer_clock_input {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm clk]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set margin 10000
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clk_input -net_name clk_input_net
 }
 
 # Balancing units: a chain ahead of a gate delays its whole group. The
@@ -287,6 +374,7 @@ proc measure_stages {added stage_delays} {
   return $stage_delays
 }
 
+buffer_clock_input
 split_leaves
 lassign [balance_pass 1 [dict create default 0.2] 0.5 ""] target added
 set stage_delays [measure_stages $added [dict create default 0.2]]
