@@ -59,8 +59,9 @@ file                       contents
 ``revb_design.py``         writes a design JSON whose paths lead into the copy
 ``revb.mk``                make targets, included by the top Makefile
 ``layout.mk``              the layout ECO on the routed revision A database
-                           (``flow/eco_revb.tcl``, ``flow/eco_antenna.tcl``),
-                           its GDS and the channel check
+                           (``flow/eco_revb.tcl``, ``flow/eco_antenna.tcl``
+                           and ``flow/eco_common.tcl``), its GDS and the
+                           channel check
 =========================  ===================================================
 
 Make targets
@@ -85,6 +86,11 @@ target            what it does
                   output data
 ================  ==========================================================
 
+``layout.mk`` adds ``revb-synth``, ``revb-layout`` and ``revb-eco-cells``,
+and the top Makefile adds ``revb-scan-shift`` and ``revb-signoff-run``.
+``revb-layout`` reads ``$(BUILD)/final.odb`` and runs no stage of revision
+A.
+
 Sign-off resolves the paths of a design JSON, and runs the bench, from the
 project root. The copy's own ``design.json`` therefore compiles the
 checkout's revision A RTL when it is named from the checkout.
@@ -92,6 +98,96 @@ checkout's revision A RTL when it is named from the checkout.
 relative to the checkout and ``+cases=`` added to every run, so a
 configuration with ``design`` set to it runs from the checkout and keeps
 the lock check.
+
+Layout
+------
+
+The ECO works on the routed revision A database in two OpenROAD sessions.
+The first (``flow/eco_revb.tcl``) simulates both netlists on the same 4,096
+random patterns and takes every register or macro input whose value differs
+as a changed endpoint. Each changed endpoint is cut from its old cone and
+driven by a copy of its revision B cone, placed in the ``eco_decode``
+region. Gates of the old cones that nothing reads any more are removed. The
+new cells are legalized with every other cell locked, the nets whose pins
+changed are routed again, and the session fails unless the changed
+endpoints meet setup and hold at both corners. The second session
+(``flow/eco_antenna.tcl``) repairs antennas. Fill goes back at the end of
+each session.
+
+Far sources. The copied cones read the unpacker's ``line_row`` and
+``line_flush`` registers, which the placer put near x = 1,390 um and
+y = 1,260 um, about 830 um north of the region. A copied gate on such a net
+would hang a long branch on the flop itself, and on run r07's database that
+branch loaded the ``sdfxtp_1`` of ``line_row[9]`` with 168 fF and missed
+setup at ss by 1.29 ns. Every source more than 100 um from the region
+therefore gets a ``buf_8`` at the nearest point of a macro channel, which
+for the unpacker is the foot of the bus channel's north half, 190 to 230 um
+from the flops. A second ``buf_8`` in the region receives the long wire and
+drives the copied gates. With the copied gates alone on that wire, met4
+broke the antenna side-area rule by up to 1.8 times, and the larger gate of
+the buffer brings it under the limit.
+
+Antennas. ``repair_antennas`` is not used, because it names its diodes
+``ANTENNA_<n>`` from 0 in every session. On run r07's database it crashed on
+a name that the flow had already used (signal 11 in ``setDiodeLoc``), and
+with the flow's diodes renamed aside the detailed router then stopped with
+``DRT-1231`` on one of them. The antenna session instead puts its own
+``sky130_fd_sc_hd__diode_2`` (``eco_diode_<n>``) beside every gate that
+``check_antennas`` reports, legalizes it, destroys the net's wires and
+routes again, for at most ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds. It fails
+if violations remain or if a diode lands outside the channels.
+
+The detailed router also moves parts of nets that the ECO never touched,
+such as the clock leaf nets of the bank gates of banks 5 to 7, which then
+lose the met4 hop that kept them within the rule. Their gates lie outside
+the channels, so the diode goes to the nearest point of a channel and the
+net is routed again. Every detailed route of the ECO runs through
+``eco_detailed_route``, which destroys the wires of the nets that a
+``DRT-1231`` names and routes again, twice at most.
+
+The flow's diodes on the old input net of a changed endpoint are moved to
+its new net, because they stand beside the endpoint and removing them would
+change a cell outside the crossbar.
+
+On run r08's database, ``make revb-layout`` took 17 minutes with four
+threads. Sign-off ran on its result (``signoff run signoff/rdn_revb.toml``),
+and the figures of revision A are those of run r08's own sign-off.
+
+==================================  ==================  ==================
+figure                              before              revision B, r08
+==================================  ==================  ==================
+cells added                         68 (r07)            78
+cells moved, removed                                    0, 27
+cells outside the channels          2 diodes (r07)      none
+nets routed again                                       115
+antenna session                     stopped, DRT-1231   1 round, 1 diode
+                                    (r08)
+changed endpoints, setup at ss      -1.29 ns (r07)      +3.21 ns
+changed endpoints, hold at ff                           +0.55 ns
+worst setup, sign-off (ss, func)    +0.253 ns (rev. A)  +0.245 ns
+worst hold, sign-off (ff)           +0.138 ns (rev. A)  +0.139 ns
+==================================  ==================  ==================
+
+The 78 cells are 51 copied gates, 13 buffers at the bus channel's north
+foot, 13 receiving buffers in the region and one diode. The endpoint
+figures are the ECO session's own, on the platform's extraction. The only
+antenna violation after the first route was on the clock leaf net of bank
+6's gate (met3 side area 1,287 against 400). Its diode went to the channel
+between columns 3 and 4, beside the west end of that net's met3 trunk, and
+the check was clean after that one round.
+
+Sign-off of this layout passed equiv, rtl, frozen, goals, antenna, drc, lvs
+and all 36 timing items of slack. Clocks is open with revision A's own
+figure (294 ps clock-pin slew at tt on 14 pins), and record has no row for
+revision B yet. Electrical is open too, but not only with revision A's
+misses. At ss, 186 pins are over the 0.5 ns slew limit against 141 in
+revision A's run r08, and 38 of them are in the crossbar or on the ECO's
+buffers. Among them are the copied gates that drive several loads
+(``eco_589`` at 0.76 ns), the receiving buffers (up to 0.54 ns at the end of
+their 950 um wire), the ``line_row[9]`` flop with its branch to the tap
+(0.88 ns), and a revision A net beside the region that took five copied
+loads (1.05 ns at ``u_linebuf/u_xbar/place15918/A``). These are not repaired
+yet.
 
 Results
 -------

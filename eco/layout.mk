@@ -19,7 +19,7 @@ revb-synth: revb-src
 # ECO on the routed revision A database
 $(STAMPS)/revb_eco.hash: $(BUILD)/final.odb revb-synth FORCE
 	$(call hash_inputs,$(BUILD)/final.odb $(REVB_LAYOUT)/synth.v $(REVB_RESULTS)/1_synth.odb \
-	  $(addprefix $(ROOT)/flow/,eco_revb.tcl eco_antenna.tcl settings.tcl route.tcl route.mk constraints/rdn_flow.sdc constraints/rdn_func.sdc))
+	  $(addprefix $(ROOT)/flow/,eco_revb.tcl eco_antenna.tcl eco_common.tcl settings.tcl route.tcl route.mk constraints/rdn_flow.sdc constraints/rdn_func.sdc))
 
 $(STAMPS)/revb_eco.done: $(STAMPS)/revb_eco.hash
 	rm -rf $(REVB_LAYOUT)/eco

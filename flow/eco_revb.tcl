@@ -26,6 +26,7 @@ file mkdir $out
 
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source $::env(RDN_ROOT)/flow/route.tcl
+source $::env(RDN_ROOT)/flow/eco_common.tcl
 
 # Logic model
 # Both netlists are simulated on the same random patterns, with every
@@ -312,9 +313,17 @@ proc copy_inst {revb_inst} {
   }
 }
 
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# An endpoint's old net that keeps no other load hands its antenna diodes
+# to the new net, so that the flow's diodes beside the endpoint stay where
+# they are and keep protecting it.
 set added {}
 set touched_nets {}
 set old_nets {}
+set moved_diodes 0
 foreach name $changed {
   set endpoint [dict get $revision_a $name]
   set old [$endpoint getNet]
@@ -324,14 +333,28 @@ foreach name $changed {
   }
   set net [copy_net [[dict get $revision_b $name] getNet]]
   $endpoint connect $net
+  if {$old eq "NULL" || [llength [$old getBTerms]]} continue
+  set diodes {}
+  set loads 0
+  foreach iterm [$old getITerms] {
+    if {[is_diode $iterm]} {
+      lappend diodes $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} continue
+  foreach iterm $diodes {
+    $iterm disconnect
+    $iterm connect $net
+    incr moved_diodes
+  }
 }
+puts "flow diodes moved to the new endpoint nets: $moved_diodes"
 
 # Dead logic
 # A gate of the old cones goes once nothing reads it, with any antenna
-# diode on its output. Registers and macros stay.
-proc is_diode {iterm} {
-  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
-}
+# diode left on its output. Registers and macros stay.
 
 set removed {}
 set pending $old_nets
@@ -392,10 +415,32 @@ foreach name $removed {
 # Taps on far nets
 # A copied gate that reads a revision A net straight from a far driver adds
 # a long branch to that driver. On run r07's database the branch to
-# u_unpack/line_row[9] loaded its flop with 168 fF and broke setup by
-# 0.91 ns elsewhere. The new loads of such a net go behind a buffer in the
-# ECO region instead.
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+# u_unpack/line_row[9] loaded its flop (sdfxtp_1) with 168 fF, and a buffer
+# in the ECO region left that branch where it was. The new loads of such a
+# net therefore go behind a buffer at the point of the macro channels
+# nearest to the driver, and a second buffer in the ECO region receives the
+# long wire. Its larger gate keeps that wire within the antenna rule, which
+# the copied gates alone broke on met4 by up to 1.8 times.
+proc eco_buffer {name x y in_region input} {
+  global block group added tap_master
+  set buffer [odb::dbInst_create $block $tap_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {$in_region} {
+    $group addInst $buffer
+  }
+  lappend added $name
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set region_boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+set channel_areas [allowed_areas $block]
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set tap_margin [expr {20 * $dbu}]
 set taps 0
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
@@ -404,8 +449,8 @@ foreach name [lsort -unique $touched_nets] {
   set driver_xy {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      set driver_xy [list $x $y]
+      set box [[$iterm getInst] getBBox]
+      set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     } elseif {[[$iterm getInst] getName] in $added} {
       lappend new_loads $iterm
     }
@@ -416,28 +461,32 @@ foreach name [lsort -unique $touched_nets] {
   }
   if {![llength $new_loads] || ![llength $driver_xy]} continue
   lassign $driver_xy x y
-  if {abs($x - $region_x) + abs($y - $region_y) < 100 * [$block getDbUnitsPerMicron]} continue
+  if {abs($x - $region_x) + abs($y - $region_y) < 100 * $dbu} continue
+  lassign [nearest_point $x $y $region_boxes 0] region_distance
+  lassign [nearest_point $x $y $channel_areas $tap_margin] channel_distance tap_x tap_y
   set tap_name [eco_name $name]_tap
-  set tap [odb::dbInst_create $block $tap_master $tap_name]
-  $tap setLocation $region_x $region_y
-  $tap setPlacementStatus PLACED
-  $group addInst $tap
-  lappend added $tap_name
-  set tap_net [odb::dbNet_create $block ${tap_name}_net]
-  [$tap findITerm A] connect $net
-  [$tap findITerm X] connect $tap_net
+  if {$region_distance <= $channel_distance} {
+    set load_net [eco_buffer $tap_name $region_x $region_y 1 $net]
+  } else {
+    set long_net [eco_buffer $tap_name $tap_x $tap_y 0 $net]
+    set load_net [eco_buffer [eco_name $name]_receive $region_x $region_y 1 $long_net]
+  }
   foreach iterm $new_loads {
     $iterm disconnect
-    $iterm connect $tap_net
+    $iterm connect $load_net
   }
+  puts [format "  tap: %s at (%.1f, %.1f) um, %d new loads" $tap_name \
+    [expr {($region_distance <= $channel_distance ? $region_x : $tap_x) / double($dbu)}] \
+    [expr {($region_distance <= $channel_distance ? $region_y : $tap_y) / double($dbu)}] [llength $new_loads]]
   incr taps
 }
 puts "tap buffers: $taps"
 
 # Placement
 # Only the new cells move. Every other placed cell is locked for the
-# legalizer and released afterwards, and the region's fence keeps the new
-# cells in the ECO region.
+# legalizer and released afterwards. The region's fence keeps the copied
+# cones in the ECO region, and every new cell must end inside the region or
+# a macro channel.
 if {[llength $added] > 150} {
   error "the ECO adds [llength $added] cells, more than the specification's 150"
 }
@@ -453,6 +502,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set outside {}
+foreach name $added {
+  if {![inside_area [[$block findInst $name] getBBox] [concat $region_boxes $channel_areas]]} {
+    lappend outside $name
+  }
+}
+if {[llength $outside]} {
+  error "the legalizer put [llength $outside] new cells outside the macro channels: $outside"
+}
 
 # Routing of the changed nets
 # Global routing of the nets that gained or lost pins comes first. Their
@@ -481,25 +539,9 @@ puts "nets rerouted: [llength $rerouted]"
 
 set route_arguments [list -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -output_drc $out/route_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+eco_detailed_route $block $route_arguments
 
-# Antennas
-# Rerouted nets can break the antenna rule again, so repair and route
-# until the check is clean, as the flow's routing stage does.
-proc diodes {block} {
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      lappend names [$inst getName]
-    }
-  }
-  return $names
-}
-
-# Antenna repair runs in a session of its own (flow/eco_antenna.tcl),
-# because repair_antennas crashed here, in the session that removed the old
-# decode gates, on run r07's database (signal 11 in setDiodeLoc).
-set diodes_added 0
+# Antennas are repaired after this session, in flow/eco_antenna.tcl.
 
 # Fill and supplies
 filler_placement $fill_masters
