@@ -59,8 +59,14 @@ $(STAMPS)/synth.hash: $(STAMPS)/views.hash FORCE
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,floorplan.mk settings.tcl outline.tcl setup.tcl pins.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl),$(RDN_CORE_UM))
 
+# Global placement gave cells up to 26 um apart in two runs of the same
+# database at eight threads, and the same result at one, at about the same
+# run time. The scan chains follow the placement, and sign-off's record
+# counts their endpoints, so placement runs on one thread.
+PLACE_THREADS := 1
+
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,place.mk fences.tcl stitch.tcl place.tcl))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,place.mk fences.tcl stitch.tcl place.tcl),threads $(PLACE_THREADS))
 
 $(STAMPS)/checks.hash: $(STAMPS)/place.hash FORCE
 	$(call hash_inputs,$< $(ROOT)/flow/checks.tcl $(MODE_SDC))
@@ -119,7 +125,7 @@ floorplan: $(STAMPS)/floorplan.done
 # Placement
 $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	rm -f $(RESULTS)/3_*
-	$(ORFS) do-place
+	$(ORFS) do-place NUM_CORES=$(PLACE_THREADS)
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	touch $@
 
@@ -153,11 +159,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # so that it can run again without routing again.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	signoff run signoff/rdn.toml -D layout=$(BUILD)/routed --only parasitics --out $(BUILD)/eco_parasitics
-	RDN_ECO_ROUND=setup RDN_ECO_IN=$(BUILD)/routed.odb RDN_ECO_OUT=$(BUILD)/eco_setup.odb \
+	RDN_ECO_ROUND=setup RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/routed.odb RDN_ECO_OUT=$(BUILD)/eco_setup1.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup1
+	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_setup1 --only parasitics --out $(BUILD)/eco_parasitics
+	RDN_ECO_ROUND=setup RDN_ECO_PASS=2 RDN_ECO_IN=$(BUILD)/eco_setup1.odb RDN_ECO_OUT=$(BUILD)/eco_setup.odb \
+	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup2
 	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_setup --only parasitics --out $(BUILD)/eco_parasitics
-	RDN_ECO_ROUND=hold RDN_ECO_IN=$(BUILD)/eco_setup.odb RDN_ECO_OUT=$(RESULTS)/5_route.odb \
+	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_setup.odb RDN_ECO_OUT=$(RESULTS)/5_route.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
 	touch $@

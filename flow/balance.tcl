@@ -142,7 +142,8 @@ proc loads_center {loads} {
 # directly is routed on met1 and met2 like a signal. Run r08 had 800 um of
 # met1 on one such upper net (0.65 ns at ss) and 1.3 mm leaf nets in the
 # unpacker (294 ps at tt). So every register or gate on a net that also
-# feeds the tree, and every leaf net wider than 500 um, is split into
+# feeds the tree, and every leaf net that spans more than 500 um with its
+# driver, is split into
 # clusters of at most 16 sinks within 120 um, each behind a clkbuf_8 at its
 # centre. The root's and the line buffer's registers are clustered so on
 # every leaf net, as in run r08. Macros stay on their bank gate, and the
@@ -241,7 +242,9 @@ proc split_leaves {} {
       }
     }
     if {![llength $leaves]} continue
-    if {!$stages && [loads_span $leaves] <= $::leaf_net_span &&
+    set driver [$net getFirstOutput]
+    set reach [expr {$driver eq "NULL" ? $leaves : [linsert $leaves end $driver]}]
+    if {!$stages && [loads_span $reach] <= $::leaf_net_span &&
         !([dict exists $clustered [$net getName]] && [llength [leaf_clusters $leaves]] > 1)} continue
     lappend splits [list [$net getName] $leaves]
   }
@@ -260,6 +263,78 @@ proc split_leaves {} {
     puts "  [lindex $split 0]: [llength [lindex $split 1]] sinks"
   }
   detailed_placement
+}
+
+# Long upper nets
+# Some upper nets of the tree span a third of the band, and their wire alone
+# loads a clkbuf_16 past the slew limit (clknet_1_1_0_clk, 0.44 pF and
+# 0.65 ns at ss in run r08). Such a driver is cloned, and each copy drives
+# the loads on one side of the median along the longer axis, so every path
+# keeps its depth and its cells. Slews are the slow corner's on the
+# placement estimate.
+set ::clone_slew 0.35
+set ::clone_count 0
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc clone_drivers {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set targets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set slew [worst_load_slew $net]
+    if {$slew > $::clone_slew} {
+      lappend targets [list $net $driver $loads $slew]
+    }
+  }
+  foreach target $targets {
+    lassign $target net driver loads slew
+    set inst [$driver getInst]
+    set xs [lmap iterm $loads {lindex [pin_location $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_location $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_location $iterm] $axis]}]]
+    set half [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+    set name "[$inst getName]_clone[incr ::clone_count]"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    $clone setOrient [$inst getOrient]
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone$::clone_count"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm X] connect $clone_net
+    foreach iterm $half {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    puts [format "clock clone: %s at %.3f ns, %d of %d loads to %s" [$net getName] $slew \
+      [llength $half] [llength $loads] [$clone getName]]
+  }
+  global_connect
+  detailed_placement
+  return [llength $targets]
 }
 
 # Clock input buffer
@@ -287,37 +362,76 @@ proc buffer_clock_input {} {
 # Balancing units: a chain ahead of a gate delays its whole group. The
 # line-buffer gate also clocks the bank gates, so its registers, like the
 # root's own, get one chain for each net of the tree that they hang on.
+set ::per_net_groups {root u_linebuf_gate/u_cell}
+
+proc per_net_units {name members} {
+  set units {}
+  set by_net [dict create]
+  foreach iterm $members {
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  foreach net_name [dict keys $by_net] {
+    set loads [dict get $by_net $net_name]
+    set key "$name:[[lindex $loads 0] getName]"
+    set net [[lindex $loads 0] getNet]
+    set inputs [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]] && $inputs == [llength $loads]} {
+      # The whole net belongs to the group, so the chain goes ahead of
+      # its driver, which keeps driving the clock pins.
+      set input [[$driver getInst] findITerm A]
+      lappend units [list $key [[$input getNet] getName] [list $input] $loads]
+    } else {
+      lappend units [list $key $net_name $loads $loads]
+    }
+  }
+  return $units
+}
+
 proc balance_units {groups} {
   set units {}
   foreach name [dict keys $groups] {
     set members [dict get $groups $name]
     if {![llength $members]} continue
-    if {$name eq "root" || $name eq "u_linebuf_gate/u_cell"} {
-      set by_net [dict create]
-      foreach iterm $members {
-        dict lappend by_net [[$iterm getNet] getName] $iterm
-      }
-      foreach net_name [dict keys $by_net] {
-        set loads [dict get $by_net $net_name]
-        set key "$name:[[lindex $loads 0] getName]"
-        set net [[lindex $loads 0] getNet]
-        set inputs [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]] && $inputs == [llength $loads]} {
-          # The whole net belongs to the group, so the chain goes ahead of
-          # its driver, which keeps driving the clock pins.
-          set input [[$driver getInst] findITerm A]
-          lappend units [list $key [[$input getNet] getName] [list $input] $loads]
-        } else {
-          lappend units [list $key $net_name $loads $loads]
-        }
-      }
+    if {$name in $::per_net_groups} {
+      lappend units {*}[per_net_units $name $members]
     } else {
       set clock_pin [[[ord::get_db_block] findInst $name] findITerm CLK]
       lappend units [list $name [[$clock_pin getNet] getName] [list $clock_pin] $members]
     }
   }
   return $units
+}
+
+# Unpacker nets
+# The unpacker's pixel input registers sit 0.6 mm from its gate, behind a
+# leaf buffer of their own, up to 0.56 ns after the rest of the group at ss.
+# Its other nets are first brought to the latest one, and the group then
+# moves as one at its gate. A chain after the gate alone left the gate's
+# clock 0.46 ns early for the gating check on its enable.
+proc equalize_group {name} {
+  foreach pass {1 2} share {0.7 1.0} {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set units {}
+    foreach unit [per_net_units $name [dict get [clock_groups] $name]] {
+      set mean [group_mean [lindex $unit 3]]
+      if {$mean ne ""} {
+        lappend units [list {*}$unit $mean]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap unit $units {lindex $unit 4}]]
+    set count 0
+    foreach unit $units {
+      lassign $unit key net_name loads members mean
+      set stages [expr {int(round($share * ($latest - $mean) / 0.2))}]
+      if {$latest - $mean < $::balance_tolerance || $stages < 1} continue
+      add_chain equalize_${pass}_$count $net_name $loads $stages [loads_center $loads]
+      incr count
+    }
+    puts [format "clock equalize %s pass %d: latest %.3f ns, %d chains" $name $pass $latest $count]
+    detailed_placement
+  }
 }
 
 # The target is the median of the macros' arrivals, so that the late and
@@ -376,6 +490,8 @@ proc measure_stages {added stage_delays} {
 
 buffer_clock_input
 split_leaves
+clone_drivers
+equalize_group u_unpack_gate/u_cell
 lassign [balance_pass 1 [dict create default 0.2] 0.5 ""] target added
 set stage_delays [measure_stages $added [dict create default 0.2]]
 lassign [balance_pass 2 $stage_delays 0.9 $target] target added

@@ -9,10 +9,12 @@
 # shows hold misses of 2 ns that sign-off does not see.
 
 set round $::env(RDN_ECO_ROUND)
+set pass $::env(RDN_ECO_PASS)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RDN_ECO_IN)
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints of the round
 set ::clock_tree_built 1
@@ -32,6 +34,10 @@ set spef $::env(RDN_SPEF_DIR)/[dict get {setup ss_100C_1v60 hold ff_n40C_1v95} $
 if {![file exists $spef]} {
   error "no sign-off parasitics at $spef"
 }
+# The placement estimate goes first, so that the nets that the repairs
+# make or change get estimated parasitics, where the SPEF alone leaves them
+# bare (EST-0027). The SPEF then stands for every other net.
+estimate_parasitics -placement
 read_spef $spef
 
 proc report_state {label} {
@@ -66,6 +72,11 @@ global_route -start_incremental
 # The margins are small, because these are the parasitics that sign-off
 # judges.
 if {$round eq "setup"} {
+  # A new net's estimate is still below what routing gives it. In run r08 a
+  # clkbuf_1 on a bare new net drove 171 fF once routed. The smallest
+  # buffers sit this out, and a second round on the new extraction mends
+  # what is left.
+  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 } else {
@@ -104,7 +115,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "ECO %s: %d cells added, %d nets to route again" $round $added [dict size $changed]]
+puts [format "ECO %s %s: %d cells added, %d nets to route again" $round $pass $added [dict size $changed]]
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -115,7 +126,7 @@ global_route -end_incremental
 # Routing
 if {[dict size $changed]} {
   set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/5_eco_${round}_drc.rpt]
+    -output_drc $::env(REPORTS_DIR)/5_eco_${round}_${pass}_drc.rpt]
   detailed_route {*}$route_args
 
   # Antennas on the rerouted nets
