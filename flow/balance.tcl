@@ -271,8 +271,10 @@ proc split_leaves {} {
 # 0.65 ns at ss in run r08). Such a driver is cloned, and each copy drives
 # the loads on one side of the median along the longer axis, so every path
 # keeps its depth and its cells. Slews are the slow corner's on the
-# placement estimate.
-set ::clone_slew 0.35
+# placement estimate. With a bound of 0.35 ns, seven nets were cloned, and
+# the copies' wires along the read edges overflowed global routing at the
+# dout1 pins (48).
+set ::clone_slew 0.45
 set ::clone_count 0
 
 proc worst_load_slew {net} {
