@@ -60,9 +60,11 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,floorplan.mk settings.tcl outline.tcl setup.tcl pins.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl),$(RDN_CORE_UM))
 
 # Global placement gave cells up to 26 um apart in two runs of the same
-# database at eight threads, and the same result at one, at about the same
-# run time. The scan chains follow the placement, and sign-off's record
-# counts their endpoints, so placement runs on one thread.
+# database at eight threads, and the same result at one, in three folders,
+# at about the same run time. The scan chains are stitched on the global
+# placement, and sign-off's record counts their endpoints, so placement runs
+# on one thread. The detailed placer still differs between runs by tens of
+# HPWL microns, which moves about a fifth of the cells by a few sites.
 PLACE_THREADS := 1
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
