@@ -34,10 +34,14 @@ set spef $::env(RDN_SPEF_DIR)/[dict get {setup ss_100C_1v60 hold ff_n40C_1v95} $
 if {![file exists $spef]} {
   error "no sign-off parasitics at $spef"
 }
-# The placement estimate goes first, so that the nets that the repairs
-# make or change get estimated parasitics, where the SPEF alone leaves them
-# bare (EST-0027). The SPEF then stands for every other net.
-estimate_parasitics -placement
+# In the first setup round the placement estimate goes first, so that the
+# nets that the repairs make or change get estimated parasitics, where the
+# SPEF alone leaves them bare (EST-0027). The SPEF then stands for every
+# other net. On a database that an earlier round had changed, the resizer
+# stopped on that mix (EST-0104), so later rounds read the SPEF alone.
+if {$round eq "setup" && $pass == 1} {
+  estimate_parasitics -placement
+}
 read_spef $spef
 
 proc report_state {label} {
