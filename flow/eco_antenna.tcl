@@ -110,17 +110,7 @@ while {[check_antennas -report_file $out/antennas.log]} {
   }
 
   # Only the new diodes move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $round_diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_new_cells $round_diodes $areas
   foreach name $round_diodes {
     if {![inside_area [[$block findInst $name] getBBox] $areas]} {
       error "diode $name was placed outside the macro channels and the ECO region"

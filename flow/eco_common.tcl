@@ -72,6 +72,49 @@ proc nearest_point {x y areas margin} {
   return $best
 }
 
+# Legalization of the named cells, with every other placed cell locked
+proc legalize {names} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Cells that start at one point, such as the taps of all far nets, are
+# spread by the legalizer out of a channel into the logic band as well. A
+# new cell that lands outside the areas is put back into the nearest one,
+# deeper on each try, and legalized again. The caller checks the result.
+proc place_new_cells {names areas} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  legalize $names
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set outside {}
+    foreach name $names {
+      if {![inside_area [[$block findInst $name] getBBox] $areas]} {
+        lappend outside $name
+      }
+    }
+    if {![llength $outside]} {
+      return
+    }
+    foreach name $outside {
+      set box [[$block findInst $name] getBBox]
+      lassign [nearest_point [$box xMin] [$box yMin] $areas [expr {$attempt * 10 * $dbu}]] distance x y
+      [$block findInst $name] setLocation $x $y
+    }
+    legalize $names
+  }
+}
+
 # Detailed routing of an ECO on a routed block. It can stop with DRT-1231
 # (a pin without access point) on nets that the ECO did not touch. The
 # wires of those nets are destroyed and the route runs again, a few times
