@@ -15,32 +15,36 @@ ECO on the routed revision A, mirrors about the edge.
 
 ## Status
 
-The design is **not signed off**, at either revision. Figures below come
-from run r08, one `make signoff` on a fresh clone of commit 35eb560 (its
-revision A flow; run record runs/r08_make_signoff_clean.rst), and
-`runs/signoff.csv` holds that run's figures. Revision B figures come from
-run r07's database, because the revision B stage failed in run r08.
-Figures on paths through the SRAMs, the power and the IR drop rest on the
-SRAMs' typical-only model and are estimates.
+The design is **not signed off**, at either revision. Revision A figures
+come from run r10 (runs/r10_tree_rules_and_eco_rounds.rst): the flow of
+commit 3c9f03d rebuilt in the working build from placement to GDS, then
+`signoff run signoff/rdn.toml --record`, whose figures are in
+`runs/signoff.csv`. It was not a `make signoff` from a fresh clone, so the
+done-when of the closure work is not met. Figures on paths through the
+SRAMs, the power and the IR drop rest on the SRAMs' typical-only model and
+are estimates.
 
-- Revision A: `SIGNOFF FAIL rdn`: 27 passed; open `clocks`, `electrical`;
-  failed `record` (one count, 1,656 against 1,658, because run r08 did not
-  repeat run r07 exactly; the record is now run r08's). DRC, LVS, antenna,
-  equiv, rtl, mutants, crossings, setup and hold pass. Of the project's own
-  checks the scan shift, outline, pin edges, latency and IR share pass and
-  the clock check fails.
-- Revision B: the ECO stage on run r08's database stopped in the antenna
-  repair's detailed routing (DRT-1231). On run r07's database it built
-  (64 cells added, 27 removed, 0 moved), and sign-off passed equiv and
-  frozen but failed setup by 1.29 ns, because the copied decode reads
-  `u_unpack/line_row[9]` from 835 um away, and 2 of the ECO's antenna diodes lie
-  outside the macro channels.
+- Revision A: `SIGNOFF OPEN rdn`: 28 passed; open `electrical` only
+  (10 pins over the 0.5 ns slew limit at ss, worst 1.006 ns on one net that
+  the router detoured to 1.85 mm). Clocks, DRC, LVS, antenna, equiv, rtl,
+  mutants, crossings, setup, hold, power and IR pass. Of the project's own
+  checks the scan shift, outline, pin edges, latency and IR share pass; the
+  clock check passes every port group and macro but fails on clock-pin
+  slew at tt on the platform's extraction (18 macro clock pins over
+  150 ps).
+- Revision B: on run r10's database the ECO's antenna session did not
+  converge, because the detailed router moved the bank 5 and 7 gates'
+  clock leaf net, which the ECO never touched, and broke the antenna rule
+  at gates outside the macro channels. So revision B has no layout on this
+  run. On run r08's database the same ECO built (78 cells added, none
+  moved, none outside the channels) and passed every class of its own
+  except electrical (eco/README.rst, Layout).
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), which the locked `die_area_um2` goal checks.
 
-### Revision A against the targets (run r08)
+### Revision A against the targets (run r10)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -49,43 +53,46 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | standard cells | about 36,000 (estimate) | 40,500 after synthesis at `THRESHOLD_REFRESH` = 8, 12.5% over | sign-off `size` |
 | macros | ten 512 x 32 SRAMs | ten, 2,845,385 um2 | sign-off `goals` |
 | die area | 6,830,000 to 6,850,000 um2 | 6,839,543 um2 | sign-off `goals` |
-| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.253 ns (estimate) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.138 ns (ff) | sign-off `slack` |
-| port skew | within the sign-off bound | 0.296 ns, met at every corner | sign-off `clocks` |
-| clock-pin slew at tt | 150 ps | 294 ps, 14 of 6,282 pins over | sign-off `clocks` (open) |
-| slew and capacitance | Liberty and SDC limits | 141 pins over 0.5 ns at ss, 1 over capacitance | sign-off `electrical` (open) |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.375 ns (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.175 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.228 ns at ss, met at every corner | sign-off `clocks` |
+| clock-pin slew at tt | 150 ps | 122 ps, none of 6,282 register pins over | sign-off `clocks` |
+| clock-pin slew at tt, macros included | 150 ps | 18 of 6,322 pins over, worst 242 ps at bank 0's `clk0` (platform extraction) | scripts/check_clocks.tcl (fails) |
+| slew and capacitance | Liberty and SDC limits | 10 pins over 0.5 ns at ss (worst 1.006 ns), 1 at tt; none over capacitance | sign-off `electrical` (open) |
 | outline | 2:1, 48% starting utilization | die 1.993:1, 47.9% at the floorplan, 50.0% routed | scripts/check_outline.tcl |
-| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 87.7 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
+| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.3 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
 | pins | none on the south edge | none | scripts/check_pin_edges.tcl |
 | signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
-| scan | full scan, eight chains | 6,282 flops in 8 chains of 785 or 786, all shift on the final netlist | scripts/scan_shift.py |
+| scan | full scan, eight chains | 6,282 flops in 8 chains, all shift on the final netlist | scripts/scan_shift.py |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone) | sign-off `mutants` |
-| power | | 87.7 mW (estimate) | sign-off `power` |
+| power | | 88.3 mW (estimate) | sign-off `power` |
 
-### Revision B against the targets (run r07's database)
+### Revision B against the targets (run r08's database)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells added by the ECO | at most 150 | 64 (51 of the decode, 13 tap buffers), and 4 antenna diodes | sign-off `frozen` (`cells_added`), scripts/check_eco_cells.py |
+| cells added by the ECO | at most 150 | 78 (51 of the decode, 26 buffers, 1 antenna diode) | sign-off `goals`, scripts/check_eco_cells.py |
 | cells moved | at most 300 | 0 | sign-off `frozen` |
-| cells in the macro channels | all | 66 of 68 (2 antenna diodes outside) | scripts/check_eco_cells.py (fails) |
+| cells in the macro channels | all | all | scripts/check_eco_cells.py |
 | equivalence with revision B's netlist | proved | proved | sign-off `equiv` |
-| setup, ss | no violation | -1.29 ns, 16 endpoints | sign-off `slack` (fails) |
+| setup, ss | no violation | +0.245 ns | sign-off `slack` |
+| hold | no violation | +0.139 ns (ff) | sign-off `slack` |
+| slew | 0.5 ns | 186 pins over at ss, 45 of them made by the ECO | sign-off `electrical` (open) |
 | bench on revision B | every run passes | 12 of 12, with `edges_b` and the workload against the model's revision B | `make revb-bench` |
+| layout on run r10's database | builds | antenna session does not converge | `make revb-layout` (fails) |
 
 ### Open items
 
 | item | figure (run) | cause and next step |
 |---|---|---|
-| `rdn:electrical` | 141 pins over 0.5 ns at ss, worst 3.16 ns; 1 pin over capacitance (r08) | the post-route ECO's repair split nets that then had no parasitics, and put small buffers on nets that were routed long; the root tree's upper net carries many antenna diodes (0.65 ns). Three attempts (runs r06, r07/r08, r09) have not closed it; the fixes tried in run r09 failed (runs/r09_tree_and_eco_trial.rst) |
-| `rdn:clocks` | 294 ps at tt on 14 pins (r08) | leaf nets of the tree builder up to 1.2 mm across; a 100 um cluster diameter made the upper nets slower in run r09; next: extend the project's own leaf rule to every leaf net |
-| `record` | 1 of 18 figures (r08) | runs r07 and r08 of one flow differ; the record now holds run r08's figures |
-| `target-clocks` (own) | pixel input registers 327 ps and the reset synchronizer 302 ps from the mean at ss; 32 tree pins over 150 ps at tt (r08) | as for `rdn:clocks` |
-| revision B layout | stopped with DRT-1231 in run r08; setup -1.29 ns on run r07's database | the ECO's antenna session renames the flow's diodes around the repair, which costs their pin access in the router (without it, the repair crashed on run r07's database); the copied decode cones in the ECO region read the unpacker's registers 835 um away (168 fF on a `sdfxtp_1`), which a tap buffer in the region does not shield; not yet fixed |
-| revision B channels | 2 antenna diodes outside the macro channels | the antenna repair puts them beside the macro pins that they protect |
+| `rdn:electrical` | 10 pins over 0.5 ns at ss, worst 1.006 ns (r10) | a `clkbuf_16` to `buf_16` net 543 um apart that the router detoured to 1.85 mm (0.337 pF), which the ECO's `repair_design` does not see on its Steiner estimates; the rest 0.50 to 0.66 ns on bank 0 to 2 inputs and one `u_regs` net. Next: reroute or split nets whose routed length is far above their span |
+| `rdn_revb:electrical` | 186 pins at ss, 45 made by the ECO (r08 database) | the ECO's copied cells and taps are sized for estimates; a sizing change cut the ECO's own to 10 but broke its antenna session, so it is not in the flow |
+| `target-clocks` (own) | 18 macro clock pins over 150 ps at tt, worst 242 ps (r10) | the bank gates' nets to the macros' `clk0` pins, on the platform's extraction; sign-off's register-pin check passes |
+| revision B layout | antenna session does not converge (r10 database) | the detailed router moves the bank 5 and 7 gates' clock leaf net, which the ECO does not touch, and diodes in the channels do not protect gates outside them. Next: hold the untouched nets' wires during the ECO's routing |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
+| clean-clone run | not run on the flow of run r10 | one `make signoff` on a fresh clone of the current flow remains to be run and recorded |
 | release | not run | `signoff run --release` needs SIGNOFF PASS at both levels |
 
 ## Tools
