@@ -164,9 +164,9 @@ clock leaf net of the bank 5 and bank 7 gates, which the ECO never touched,
 and broke the antenna rule at those gates. The gates lie outside the macro
 channels, so the session's diodes go to the nearest channel point, and
 they did not bring the net under the rule. In the first attempt one diode
-was legalized out of the channels and the session stopped on that; with
-new cells put back into the channels, it ran its rounds without clearing
-the net. Revision B therefore has no layout, and no sign-off, on this
+was legalized out of the channels and the session stopped on that. With
+new cells put back into the channels (commit ef26dac) it placed 8 diodes in
+5 rounds and stopped with ``antenna violations left after 5 repairs``. Revision B therefore has no layout, and no sign-off, on this
 run's database. On run r08's database the same ECO built (78 cells added,
 none moved, none outside the channels), and its sign-off passed every
 class of its own except electrical (eco/README.rst, Layout).
