@@ -189,6 +189,13 @@ their 950 um wire), the ``line_row[9]`` flop with its branch to the tap
 loads (1.05 ns at ``u_linebuf/u_xbar/place15918/A``). These are not repaired
 yet.
 
+On run r10's database, whose tree and placement are new, the layout did not
+build. In every round of the antenna session the detailed router moved the
+clock leaf net of the bank 5 and 7 gates, which the ECO does not touch, and
+broke the antenna rule at those gates, and diodes at the nearest channel
+point did not bring it under the rule. The session stopped after five
+rounds and eight diodes.
+
 Results
 -------
 
@@ -221,3 +228,4 @@ removes none. These are estimates from one module and not from the flow.
 Gate-level simulation, coverage and mutants were not run on revision B.
 ``make model-check`` is not run on the copy, because its case check
 compares with the revision A cases.
+
