@@ -47,12 +47,14 @@ proc antenna_violations {report} {
   return $found
 }
 
-# repair_antennas is not used here. It names its diodes ANTENNA_<n> from 0
-# in every session and crashed on a name that the routed database already
-# held (signal 11 in setDiodeLoc), and renaming the flow's diodes aside
-# around it left the detailed router without access points on them
-# (DRT-1231). The diodes below take names of their own.
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+# repair_antennas places no diode here. It names its diodes ANTENNA_<n>
+# from 0 in every session and crashed on a name that the routed database
+# already held (signal 11 in setDiodeLoc), and renaming the flow's diodes
+# aside around it left the detailed router without access points on them
+# (DRT-1231). Its jumpers are used, and the diodes below take names of their
+# own.
+set diode_master_name sky130_fd_sc_hd__diode_2
+set diode_master [[ord::get_db] findMaster $diode_master_name]
 set diode_margin [expr {10 * [$block getDbUnitsPerMicron]}]
 # Each round puts a diode beside every gate that the check reports,
 # legalizes it with every other cell locked and routes the net again.
@@ -72,6 +74,25 @@ while {[check_antennas -report_file $out/antennas.log]} {
     remove_fillers
   }
   global_route -start_incremental
+
+  # Jumpers first
+  # The router also moves nets that the ECO does not touch, such as the
+  # clock leaf net of the bank 5 and 7 gates, whose gates lie outside the
+  # channels. On run r10's database diodes at the nearest channel point did
+  # not protect them in five rounds, and a layer hop near each gate, which
+  # adds no cell, cleared that net in two. Diodes follow for what is left.
+  if {$rounds <= 2} {
+    repair_antennas $diode_master_name -jumper_only -iterations 1
+    global_route -end_incremental
+    foreach net_name [dict keys $violations] {
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    eco_detailed_route $block $route_arguments
+    continue
+  }
 
   set round_diodes {}
   dict for {net_name pins} $violations {
