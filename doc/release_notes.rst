@@ -11,7 +11,8 @@ image-quality approval decides which one ships.
 
 Neither revision is signed off. Revision A's figures below come from run
 r10 (flow of commit 3c9f03d, built in the working build and signed off with
-``signoff run --record``), revision B's from the ECO on run r08's database.
+``signoff run --record``), revision B's from the ECO on run r10's database
+(commit c09b5e7).
 The current flow has not yet been run as one ``make signoff`` on a fresh
 clone. The open items and their causes are listed at the end.
 
@@ -63,19 +64,19 @@ equivalence, RTL comparison         pass                            pass
 scan                                eight chains                    6,282 flops, all shift
 ==================================  ==============================  ===========================
 
-Revision B, from the ECO on run r08's database (on run r10's database its
-antenna session did not converge):
+Revision B, from the ECO on run r10's database:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
 ==================================  ==============================  ===========================
 cells added                         at most 150                     78, one of them a diode
 cells moved                         at most 300                     0
+cells outside the crossbar          none                            1 removed (open)
 cells in the macro channels         all                             all
 equivalence with its netlist        pass                            pass
-setup, ss                           no violation                    +0.245 ns
-slew                                0.5 ns                          186 pins over at ss, 45 of
-                                                                    them the ECO's (open)
+setup and hold                      no violation                    met
+slew                                0.5 ns                          53 pins over at ss (open)
+DRC, LVS, antenna                   clean                           clean
 bench, with ``edges_b``             every run passes                12 of 12
 ==================================  ==============================  ===========================
 
@@ -88,14 +89,13 @@ README gives its cause and next step. In short:
 - ``electrical``, revision A: 10 pins over the slew limit at ss, worst
   1.006 ns on one net that the router detoured to 1.85 mm, which the
   post-route ECO's repair does not see on its estimates.
-- ``electrical``, revision B: revision A's misses, and 45 slew misses of
-  the ECO's own copied cells and taps (run r08's database).
+- ``electrical``, revision B: revision A's misses, and the ECO's own
+  copied gates and taps (53 pins over at ss, worst 1.018 ns).
+- ``frozen``, revision B: the ECO's sweep of dead gates removed one
+  revision A buffer outside the crossbar (``wire26552``).
 - The project's clock check: 18 macro clock pins over 150 ps at tt on the
   platform's extraction (worst 242 ps); sign-off's check of the register
   clock pins passes.
-- Revision B layout: on run r10's database the antenna session does not
-  converge, because the detailed router moves a bank-gate clock leaf net
-  that the ECO does not touch.
 - The current flow has not been run as one ``make signoff`` on a fresh
   clone.
 - Mutant 11 survives, because its only route to a port is a drain whose

@@ -127,15 +127,17 @@ drives the copied gates. With the copied gates alone on that wire, met4
 broke the antenna side-area rule by up to 1.8 times, and the larger gate of
 the buffer brings it under the limit.
 
-Antennas. ``repair_antennas`` is not used, because it names its diodes
-``ANTENNA_<n>`` from 0 in every session. On run r07's database it crashed on
-a name that the flow had already used (signal 11 in ``setDiodeLoc``), and
-with the flow's diodes renamed aside the detailed router then stopped with
-``DRT-1231`` on one of them. The antenna session instead puts its own
-``sky130_fd_sc_hd__diode_2`` (``eco_diode_<n>``) beside every gate that
-``check_antennas`` reports, legalizes it, destroys the net's wires and
-routes again, for at most ``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds. It fails
-if violations remain or if a diode lands outside the channels.
+Antennas. ``repair_antennas`` places no diode here, because it names its
+diodes ``ANTENNA_<n>`` from 0 in every session. On run r07's database it
+crashed on a name that the flow had already used (signal 11 in
+``setDiodeLoc``), and with the flow's diodes renamed aside the detailed
+router then stopped with ``DRT-1231`` on one of them. The antenna session
+runs its jumper repair (``-jumper_only``) in the first two rounds, and
+after that puts its own ``sky130_fd_sc_hd__diode_2`` (``eco_diode_<n>``)
+beside every gate that ``check_antennas`` reports, legalizes it, destroys
+the net's wires and routes again, for at most
+``MAX_REPAIR_ANTENNAS_ITER_DRT`` rounds. It fails if violations remain or if
+a diode lands outside the channels.
 
 The detailed router also moves parts of nets that the ECO never touched,
 such as the clock leaf nets of the bank gates of banks 5 to 7, which then
@@ -189,12 +191,16 @@ their 950 um wire), the ``line_row[9]`` flop with its branch to the tap
 loads (1.05 ns at ``u_linebuf/u_xbar/place15918/A``). These are not repaired
 yet.
 
-On run r10's database, whose tree and placement are new, the layout did not
-build. In every round of the antenna session the detailed router moved the
-clock leaf net of the bank 5 and 7 gates, which the ECO does not touch, and
-broke the antenna rule at those gates, and diodes at the nearest channel
-point did not bring it under the rule. The session stopped after five
-rounds and eight diodes.
+On run r10's database, whose tree and placement are new, the antenna
+session with diodes alone did not converge. In every round the detailed
+router moved the clock leaf net of the bank 5 and 7 gates, which the ECO
+does not touch, and broke the antenna rule at those gates, which lie
+outside the channels, and diodes at the nearest channel point did not
+bring the net under the rule (five rounds, eight diodes). The session now
+runs ``repair_antennas -jumper_only`` in its first two rounds, which adds
+no cell, and its own diodes after that. On run r10's database the net was
+clean after the two jumper rounds, and one diode cleared an ECO tap net:
+78 cells added, none moved, 28 removed, none outside the channels.
 
 Results
 -------

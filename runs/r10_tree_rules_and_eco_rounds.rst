@@ -157,16 +157,47 @@ extraction: 18 of 6,322 pins over 150 ps, all macro clock pins (worst
 Revision B
 ----------
 
-The revision B stage ran on this database and did not build. The ECO
-itself placed and routed, but its antenna session did not converge: in
-every round the detailed router moved ``clknet_leaf_111_linebuf_clk``, the
-clock leaf net of the bank 5 and bank 7 gates, which the ECO never touched,
-and broke the antenna rule at those gates. The gates lie outside the macro
+The revision B stage first did not build on this database. The ECO itself
+placed and routed, but its antenna session did not converge: in every
+round the detailed router moved ``clknet_leaf_111_linebuf_clk``, the clock
+leaf net of the bank 5 and bank 7 gates, which the ECO never touched, and
+broke the antenna rule at those gates. The gates lie outside the macro
 channels, so the session's diodes go to the nearest channel point, and
 they did not bring the net under the rule. In the first attempt one diode
 was legalized out of the channels and the session stopped on that. With
 new cells put back into the channels (commit ef26dac) it placed 8 diodes in
-5 rounds and stopped with ``antenna violations left after 5 repairs``. Revision B therefore has no layout, and no sign-off, on this
-run's database. On run r08's database the same ECO built (78 cells added,
-none moved, none outside the channels), and its sign-off passed every
-class of its own except electrical (eco/README.rst, Layout).
+5 rounds and stopped with ``antenna violations left after 5 repairs``.
+
+The session now inserts jumpers (``repair_antennas -jumper_only``) in its
+first two rounds, which adds no cell, and its own diodes after that
+(commit c09b5e7). ``make revb-layout`` then built: the clock leaf net was
+clean after the two jumper rounds, and one diode in the channels cleared
+an ECO tap net.
+
+==================================  ==================================
+figure (revision B on run r10)      value
+==================================  ==================================
+changed endpoints                   5
+cells added                         78 (77 of the ECO, 1 diode)
+cells moved, removed                0, 28
+cells outside the channels          none (scripts/check_eco_cells.py)
+nets routed again                   115
+antenna session                     3 rounds (2 jumper rounds, 1 diode)
+changed endpoints, setup at ss      +3.32 ns (ECO session's own view)
+changed endpoints, hold at ff       +0.55 ns (ECO session's own view)
+scan shift on its netlist           9 passed, 0 failed
+==================================  ==================================
+
+``signoff run signoff/rdn_revb.toml --record`` then ran on it (25 minutes)
+and wrote revision B's row of ``runs/signoff.csv``::
+
+    SIGNOFF FAIL rdn_revb (not signed off): 28 passed; failed: frozen;
+    open: electrical; not applicable: rebuilt, levels, faults, record
+
+Setup +0.377 ns at ss and hold +0.175 ns, equiv, rtl, gatesim, DRC, LVS,
+antenna, clocks and the goals (78 cells added, none moved) pass. Frozen
+fails on one change outside the crossbar: the ECO's sweep of dead gates
+removed ``wire26552``, a revision A buffer whose only loads were in the old
+group B decode. Electrical is open with 53 pins over 0.5 ns at ss, the
+worst (1.018 ns) at the ECO's copied gates ``eco_806`` and ``eco_588``,
+above revision A's own 10.

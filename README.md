@@ -32,13 +32,13 @@ are estimates.
   clock check passes every port group and macro but fails on clock-pin
   slew at tt on the platform's extraction (18 macro clock pins over
   150 ps).
-- Revision B: on run r10's database the ECO's antenna session did not
-  converge, because the detailed router moved the bank 5 and 7 gates'
-  clock leaf net, which the ECO never touched, and broke the antenna rule
-  at gates outside the macro channels. So revision B has no layout on this
-  run. On run r08's database the same ECO built (78 cells added, none
-  moved, none outside the channels) and passed every class of its own
-  except electrical (eco/README.rst, Layout).
+- Revision B, the ECO on run r10's database: `SIGNOFF FAIL rdn_revb`:
+  27 passed; failed `frozen` (the ECO's sweep removed one dead buffer
+  outside the crossbar, `wire26552`); open `electrical` (53 pins over 0.5 ns
+  at ss, worst 1.018 ns at the ECO's copied gates). Equiv, rtl, slack, DRC,
+  LVS, antenna and clocks pass. The ECO added 78 cells, moved none, removed
+  28, all inside the macro channels, and its netlist shifts through every
+  chain.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -68,28 +68,29 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone) | sign-off `mutants` |
 | power | | 88.3 mW (estimate) | sign-off `power` |
 
-### Revision B against the targets (run r08's database)
+### Revision B against the targets (run r10's database)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells added by the ECO | at most 150 | 78 (51 of the decode, 26 buffers, 1 antenna diode) | sign-off `goals`, scripts/check_eco_cells.py |
+| cells added by the ECO | at most 150 | 78 (77 of the ECO, 1 antenna diode) | sign-off `goals`, scripts/check_eco_cells.py |
 | cells moved | at most 300 | 0 | sign-off `frozen` |
+| cells outside the crossbar changed | none | 1 (`wire26552`, removed as dead) | sign-off `frozen` (fails) |
 | cells in the macro channels | all | all | scripts/check_eco_cells.py |
 | equivalence with revision B's netlist | proved | proved | sign-off `equiv` |
-| setup, ss | no violation | +0.245 ns | sign-off `slack` |
-| hold | no violation | +0.139 ns (ff) | sign-off `slack` |
-| slew | 0.5 ns | 186 pins over at ss, 45 of them made by the ECO | sign-off `electrical` (open) |
+| setup, ss | no violation | met (every slack item) | sign-off `slack` |
+| slew | 0.5 ns | 53 pins over at ss, worst 1.018 ns at `u_linebuf/u_xbar/eco_806` | sign-off `electrical` (open) |
+| DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| scan | every chain shifts | 9 passed, 0 failed | scripts/scan_shift.py |
 | bench on revision B | every run passes | 12 of 12, with `edges_b` and the workload against the model's revision B | `make revb-bench` |
-| layout on run r10's database | builds | antenna session does not converge | `make revb-layout` (fails) |
 
 ### Open items
 
 | item | figure (run) | cause and next step |
 |---|---|---|
 | `rdn:electrical` | 10 pins over 0.5 ns at ss, worst 1.006 ns (r10) | a `clkbuf_16` to `buf_16` net 543 um apart that the router detoured to 1.85 mm (0.337 pF), which the ECO's `repair_design` does not see on its Steiner estimates; the rest 0.50 to 0.66 ns on bank 0 to 2 inputs and one `u_regs` net. Next: reroute or split nets whose routed length is far above their span |
-| `rdn_revb:electrical` | 186 pins at ss, 45 made by the ECO (r08 database) | the ECO's copied cells and taps are sized for estimates; a sizing change cut the ECO's own to 10 but broke its antenna session, so it is not in the flow |
+| `rdn_revb:electrical` | 53 pins over 0.5 ns at ss, worst 1.018 ns (r10 database) | the ECO's copied cells and taps are sized for estimates; on run r08's database a sizing change cut the ECO's own misses from 45 to 10 but broke its antenna session, so it is not in the flow |
+| `rdn_revb:frozen` | 1 cell outside the crossbar removed (r10 database) | the sweep of dead gates removed `wire26552`, a revision A buffer that only fed the old decode; next: keep dead cells outside the crossbar |
 | `target-clocks` (own) | 18 macro clock pins over 150 ps at tt, worst 242 ps (r10) | the bank gates' nets to the macros' `clk0` pins, on the platform's extraction; sign-off's register-pin check passes |
-| revision B layout | antenna session does not converge (r10 database) | the detailed router moves the bank 5 and 7 gates' clock leaf net, which the ECO does not touch, and diodes in the channels do not protect gates outside them. Next: hold the untouched nets' wires during the ECO's routing |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | clean-clone run | not run on the flow of run r10 | one `make signoff` on a fresh clone of the current flow remains to be run and recorded |
