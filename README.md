@@ -32,8 +32,9 @@ are estimates.
   clock check passes every port group and macro but fails on clock-pin
   slew at tt on the platform's extraction (18 macro clock pins over
   150 ps).
-- Revision B, the ECO on run r10's database: `SIGNOFF FAIL rdn_revb`:
-  27 passed; failed `frozen` (the ECO's sweep removed one dead buffer
+- Revision B, the ECO (flow of commit c09b5e7) on run r10's database,
+  `signoff run signoff/rdn_revb.toml --record`: `SIGNOFF FAIL rdn_revb`:
+  28 passed; failed `frozen` (the ECO's sweep removed one dead buffer
   outside the crossbar, `wire26552`); open `electrical` (53 pins over 0.5 ns
   at ss, worst 1.018 ns at the ECO's copied gates). Equiv, rtl, slack, DRC,
   LVS, antenna and clocks pass. The ECO added 78 cells, moved none, removed
