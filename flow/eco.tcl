@@ -3,7 +3,8 @@
 # here reads the routed database with the parasitics that sign-off extracted
 # from it, repairs, and routes again only the nets whose pins changed.
 # Round "setup" repairs slew, capacitance and setup at the slow corner in
-# functional mode. Round "hold" repairs hold at the fast corner with both
+# functional mode. Round "slew" splits the nets that setup's repairs left
+# over the slew limit. Round "hold" repairs hold at the fast corner with both
 # test pins free, which covers shift too. One corner is loaded at a time,
 # because with both loaded a generated clock's latency mixes them, which
 # shows hold misses of 2 ns that sign-off does not see.
@@ -18,7 +19,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Constraints of the round
 set ::clock_tree_built 1
-if {$round eq "setup"} {
+if {$round in {setup slew}} {
   read_sdc $::env(RDN_ROOT)/flow/constraints/rdn_func.sdc
 } else {
   read_sdc $::env(RDN_ROOT)/flow/constraints/rdn_flow.sdc
@@ -30,7 +31,7 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
 }
 
 # Sign-off parasitics of the corner
-set spef $::env(RDN_SPEF_DIR)/[dict get {setup ss_100C_1v60 hold ff_n40C_1v95} $round].spef
+set spef $::env(RDN_SPEF_DIR)/[dict get {setup ss_100C_1v60 slew ss_100C_1v60 hold ff_n40C_1v95} $round].spef
 if {![file exists $spef]} {
   error "no sign-off parasitics at $spef"
 }
@@ -83,6 +84,132 @@ if {$round eq "setup"} {
   set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+} elseif {$round eq "slew"} {
+  # repair_design buffers on Steiner estimates, so it leaves the nets that
+  # the router took round the macros, and the antenna diodes that pile up
+  # beside a macro pin (56 on one address net in run r10). Such a net is
+  # split by a buffer halfway along, and a macro pin gets a second buffer
+  # beside it. The diodes stand beside the load, so they go to the load's
+  # new short net. They are moved rather than removed, because
+  # repair_antennas numbers its diodes by count and crashed (signal 11 in
+  # setDiodeLoc) on a name that was still taken.
+  source $::env(RDN_ROOT)/flow/eco_common.tcl
+  set areas [allowed_areas $block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {10 * $dbu}]
+  set buffer_cell sky130_fd_sc_hd__buf_8
+  set_max_transition 0.45 [current_design]
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set slow_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "slew report line not read: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "slew report names pin $name, which the block lacks"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    dict set slow_nets [$net getName] $name 1
+  }
+
+  set split 0
+  dict for {net_name names} $slow_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $iterm
+      }
+    }
+    if {[$net getSigType] eq "CLOCK" || $driver eq "" || [llength $loads] != 1} {
+      puts "ECO slew: net $net_name left as it is ([$net getSigType], [llength $loads] loads)"
+      continue
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      }
+    }
+    set load [lindex $loads 0]
+    lassign [[$driver getInst] getLocation] x0 y0
+    set box [$load getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set point [nearest_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $areas $margin]
+    incr split
+    insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin [$load getName]] \
+      -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
+      -buffer_name eco_slew_${split} -net_name eco_slew_net_${split}
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set point [nearest_point $x1 $y1 $areas $margin]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin [$load getName]] \
+        -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
+        -buffer_name eco_slew_${split}_pin -net_name eco_slew_net_${split}_pin
+    }
+    set load_net [$load getNet]
+    foreach iterm $diodes {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    puts "ECO slew: net $net_name split before [$load getName], [llength $diodes] diodes moved to its net"
+  }
+  puts "ECO slew: $split nets split"
+
+  # Macro clock pins
+  # A macro's clk0 pin lies at its far corner, about 400 um from the bank's
+  # leaf buffer in the channel, which gave up to 380 ps of slew at ss and
+  # 242 ps at tt. A clock buffer in the channel beside the pin drives it
+  # instead, and takes over the pin's diodes. It is a clkbuf_16, because a
+  # clkbuf_8 left bank 0's clk0 at 206 ps at tt behind its 66 diodes. The
+  # bound of 0.2 ns at ss is the 150 ps at tt scaled by the ratio of the two
+  # corners on these nets.
+  set clock_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set pin [sta::find_pin [$iterm getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= 0.2} continue
+      set diodes {}
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          lappend diodes $other
+        } elseif {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads != 1} {
+        puts "ECO slew: clock net [$net getName] left as it is ($loads loads)"
+        continue
+      }
+      set box [$iterm getBBox]
+      set point [nearest_point [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $areas $margin]
+      incr clock_buffers
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
+        -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
+        -buffer_name eco_clock_${clock_buffers} -net_name eco_clock_net_${clock_buffers}
+      set pin_net [$iterm getNet]
+      $pin_net setSigType CLOCK
+      foreach other $diodes {
+        $other disconnect
+        $other connect $pin_net
+      }
+      puts [format "ECO slew: clock pin %s at %.3f ns gets a buffer, %d diodes moved" [$iterm getName] $slew [llength $diodes]]
+    }
+  }
+  puts "ECO slew: $clock_buffers macro clock pins buffered"
 } else {
   repair_timing -hold -hold_margin 0.1 -verbose
 }
