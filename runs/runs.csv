@@ -9,3 +9,4 @@ r07,35eb560,signoff,0.391,0,0.137,0,,480632,r07_closure_flow.rst
 r08,35eb560,signoff,0.253,0,0.138,0,0,481173,r08_make_signoff_clean.rst
 r09,35eb560,eco trial,,,,0,,,r09_tree_and_eco_trial.rst
 r10,3c9f03d,signoff,0.375,0,0.175,0,0,482291,r10_tree_rules_and_eco_rounds.rst
+r11,50cc1a9,eco trial,0.375,0,0.175,0,,483115,r11_eco_slew_round.rst
