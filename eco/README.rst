@@ -106,26 +106,64 @@ The ECO works on the routed revision A database in two OpenROAD sessions.
 The first (``flow/eco_revb.tcl``) simulates both netlists on the same 4,096
 random patterns and takes every register or macro input whose value differs
 as a changed endpoint. Each changed endpoint is cut from its old cone and
-driven by a copy of its revision B cone, placed in the ``eco_decode``
-region. Gates of the old cones that nothing reads any more are removed. The
-new cells are legalized with every other cell locked, the nets whose pins
-changed are routed again, and the session fails unless the changed
-endpoints meet setup and hold at both corners. The second session
+driven by its revision B cone, whose gates are copied into the
+``eco_decode`` region unless revision A already has the net (see Reuse
+below). Gates of the old cones in ``u_linebuf/u_xbar`` that nothing reads
+any more are removed. A dead cell outside the crossbar stays in place with
+its output open, because the frozen layout may change only the crossbar.
+On run r10's database this keeps the revision A buffer ``wire26552`` and the
+crossbar gates that feed it. The new cells are legalized with every other
+cell locked and sized by their placed loads, the nets whose pins changed
+are routed again, and the session fails unless the changed endpoints meet
+setup and hold at both corners. The second session
 (``flow/eco_antenna.tcl``) repairs antennas. Fill goes back at the end of
 each session.
 
-Far sources. The copied cones read the unpacker's ``line_row`` and
-``line_flush`` registers, which the placer put near x = 1,390 um and
-y = 1,260 um, about 830 um north of the region. A copied gate on such a net
-would hang a long branch on the flop itself, and on run r07's database that
-branch loaded the ``sdfxtp_1`` of ``line_row[9]`` with 168 fF and missed
-setup at ss by 1.29 ns. Every source more than 100 um from the region
-therefore gets a ``buf_8`` at the nearest point of a macro channel, which
-for the unpacker is the foot of the bus channel's north half, 190 to 230 um
-from the flops. A second ``buf_8`` in the region receives the long wire and
-drives the copied gates. With the copied gates alone on that wire, met4
-broke the antenna side-area rule by up to 1.8 times, and the larger gate of
-the buffer brings it under the limit.
+Reuse. A net of the revision B cone is taken from revision A when revision
+A has a net of the same name and value, or a net with the same sources (at
+most six) and the same value. With six sources or fewer, the patterns
+contain every combination of them many times, so equal values mean equal
+functions. Of several such nets the one whose driver is nearest the region
+is used, and a register, port or reused net is read at the buffer of its
+revision A repeater chain that lies nearest the region. Hold delay cells
+are skipped, because they drive less than the register. On run r10's
+database ten nets come from revision A, eight of them in the crossbar, so
+30 gates are copied instead of 51. The ``line_row`` and ``line_flush`` bits
+then reach the region through the repeaters that revision A already runs
+down the band, and no copied gate loads an unpacker flop.
+
+Taps. A copied gate on a far revision A net hangs a long branch on its
+driver. On run r07's database such a branch loaded the ``sdfxtp_1`` of
+``line_row[9]`` with 168 fF and missed setup at ss by 1.29 ns, and with
+taps at the foot of the bus channel's north half, run r10's database had
+0.92 ns of slew at that flop. The new loads of a revision A net therefore
+go behind buffers of their own. A driver is near when it lies within
+100 um of the region.
+
+=======================================  ===================================
+driver of the revision A net             buffers for the new loads
+=======================================  ===================================
+near, with two or more new loads         ``buf_4`` in the region, at the
+                                         point nearest the driver
+far, nearer the region than a channel    ``buf_8`` in the region
+far, nearer another channel              ``buf_2`` at the channel's nearest
+                                         point, a ``buf_16`` beside it, and
+                                         a ``buf_8`` in the region
+=======================================  ===================================
+
+The near buffers come from run r10's database, where five copied loads on
+the ``nor4_4`` of ``u_linebuf/u_pack_b/_1730_`` gave 1.02 ns of slew at ss.
+The small ``buf_2`` keeps the branch load on a far driver low, and the
+``buf_16`` drives the wire of about 950 um down the band. The receiving
+``buf_8`` has the larger gate that keeps that wire within the antenna rule,
+which the copied gates alone broke on met4 by up to 1.8 times.
+
+Drive strength. The copied gates have the sizes that synthesis chose for
+revision B on its own. After legalization the session estimates the placed
+wires (``estimate_parasitics -placement``) and gives every new cell whose
+output slew at ss is over 0.3 ns the next drive strength of its kind, then
+legalizes again, for at most four passes. The 0.2 ns left under the limit
+covers routing detours and sign-off's own extraction.
 
 Antennas. ``repair_antennas`` places no diode here, because it names its
 diodes ``ANTENNA_<n>`` from 0 in every session. On run r07's database it
@@ -201,6 +239,55 @@ runs ``repair_antennas -jumper_only`` in its first two rounds, which adds
 no cell, and its own diodes after that. On run r10's database the net was
 clean after the two jumper rounds, and one diode cleared an ECO tap net:
 78 cells added, none moved, 28 removed, none outside the channels.
+
+Sign-off of that layout failed on frozen, because the sweep of dead gates
+had removed ``wire26552``, a revision A buffer outside the crossbar, and
+electrical had 53 pins over the slew limit at ss against revision A's 10.
+The worst were the copied gates on ``_1730_`` (1.018 ns), the ``line_row``
+flops behind their taps (up to 0.92 ns) and the receiving buffers at the
+end of the long wire. With the sweep held to the crossbar, reuse, the
+buffers in the table above and sizing, the layout was built again on run
+r10's database with four threads, and sign-off ran on it.
+
+==================================  ==================  ==================
+figure                              before              after
+==================================  ==================  ==================
+cells added (sign-off)              77                  43
+copied gates                        51                  30
+cells moved, removed                0, 28               0, 8
+nets routed again (sign-off)        210                 155
+cells outside the channels          none                none
+gates resized by the ECO session                        8 (11 steps)
+antenna session                     3 rounds, 1 diode   3 rounds, 1 diode
+changed endpoints, setup at ss                          +3.49 ns
+changed endpoints, hold at ff                           +0.63 ns
+pins over 0.5 ns at ss, sign-off    53                  10
+worst slew at ss, ECO pins          1.018 ns            0.497 ns
+frozen, placement                   1 change outside    passed
+                                    the crossbar
+==================================  ==================  ==================
+
+The channel check counts 44 added cells, which are 30 copied gates, 13
+buffers (a ``buf_2``, ``buf_16`` and ``buf_8`` for ``u_unpack/_330_``, an
+``or2_2`` of the unpacker, and ten single buffers in the region) and one
+diode, which the antenna session put beside ``bank_read_en[4]`` in its third
+round after two jumper rounds. The 10 pins over the limit at ss are revision
+A's own misses, with ``u_linebuf/wire26157/A`` the worst at 1.008 ns. The
+output slews of the new cells were read from sign-off's extraction at ss.
+All but one are at most 0.362 ns, but the ``a21oi_2`` of ``eco_816``, which
+drives ``bank_read_en[4]`` 61 um away, reaches 0.497 ns. The sizing pass
+estimated that net under 0.3 ns before the antenna session gave it jumpers
+and a diode, and nothing sizes the new cells again after that session, so
+this pin has no margin yet.
+
+Sign-off of this layout (``signoff run signoff/rdn_revb.toml``) passed
+equiv, antenna, drc, lvs, goals and all 36 items of slack, with a worst
+setup slack of +0.375 ns at ss and a worst hold slack of +0.175 ns at ff.
+Every item of frozen passed, and the check failed only because the pending
+row for frozen no longer covers a failure. Electrical is open with revision
+A's 10 pins at ss. Record failed on ``excepted_endpoints``, which is 1,678
+against 1,674 recorded for revision B, and the four new endpoints under a
+timing exception were not traced.
 
 Results
 -------

@@ -164,6 +164,51 @@ proc endpoint_value {endpoint} {
   return [expr {$net eq "NULL" ? 0 : [net_value $net]}]
 }
 
+# Sources of a net, up to a few. A net of few sources is a known function
+# of them, because the random patterns cover every combination of six bits
+# many times over.
+set support_limit 6
+
+proc net_support {net} {
+  global net_supports
+  if {[info exists net_supports($net)]} {
+    return $net_supports($net)
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    set support {}
+  } elseif {[string match *dbBTerm $driver]} {
+    set support [list [$driver getName]]
+  } elseif {[is_source [$driver getInst]]} {
+    set support [list [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  } else {
+    set support {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set input [net_support [$iterm getNet]]
+      if {$input eq "many"} {
+        set support many
+        break
+      }
+      set support [lsort -unique [concat $support $input]]
+      if {[llength $support] > $::support_limit} {
+        set support many
+        break
+      }
+    }
+  }
+  set net_supports($net) $support
+  return $support
+}
+
+proc function_key {net} {
+  set support [net_support $net]
+  if {$support eq "many" || ![llength $support]} {
+    return ""
+  }
+  return "[join $support ,] [net_value $net]"
+}
+
 # Changed endpoints
 # The layout flow of revision A removed registers that drive nothing, so
 # endpoints that revision A lacks are skipped here. A changed cone that
@@ -203,12 +248,23 @@ set fill_masters [lsort -unique $fill_masters]
 remove_fillers
 global_route -start_incremental
 
+# Revision A nets by function, for those of few sources
+set known_functions {}
+foreach net [$block getNets] {
+  set key [function_key $net]
+  if {$key ne ""} {
+    dict lappend known_functions $key $net
+  }
+}
+
 # Cone copy
 # Each changed endpoint is cut from its old logic and driven by a copy of
 # its cone in revision B, down to registers, macros and ports. A net of the
 # cone that revision A has under the same name, with the same value on
-# every pattern, is taken as it is. Copies take the revision B name with an
-# eco prefix on the last part.
+# every pattern, is taken as it is. So is a revision A net with the same few
+# sources and the same value, and of several such nets the one whose driver
+# is nearest the region. Copies take the revision B name with an eco prefix
+# on the last part.
 set region [$block findRegion eco_decode]
 set group [$block findGroup eco_decode]
 if {$region eq "NULL" || $group eq "NULL"} {
@@ -264,6 +320,67 @@ proc source_net {driver} {
   return $net
 }
 
+# A source that revision A already carries toward the region through a
+# chain of buffers is read at the point of that chain nearest the region, so
+# the copied gates hang no long branch on the register. Hold delay cells are
+# passed over, because they drive less than the register itself.
+proc driver_distance {net} {
+  global region_x region_y
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm $driver]} {
+    return -1
+  }
+  set box [[$driver getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $region_x) + abs(([$box yMin] + [$box yMax]) / 2 - $region_y)}]
+}
+
+proc nearest_copy {net} {
+  set best $net
+  set best_distance [driver_distance $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [is_diode $iterm]} continue
+      set inst [$iterm getInst]
+      if {[is_source $inst]} continue
+      set outputs {}
+      set inputs 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          lappend outputs $pin
+        } elseif {[$pin isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs != 1 || [llength $outputs] != 1 || [string match *dly* [[$inst getMaster] getName]]} continue
+      set output [lindex $outputs 0]
+      set function [cell_function [$inst getMaster] [[$output getMTerm] getName]]
+      if {$function ne "\$v([[$iterm getMTerm] getName])" || [$output getNet] eq "NULL"} continue
+      set copy [$output getNet]
+      lappend pending $copy
+      set distance [driver_distance $copy]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc compare_distance {first second} {
+  set first_distance [driver_distance $first]
+  set second_distance [driver_distance $second]
+  if {$first_distance < 0} {
+    set first_distance Inf
+  }
+  if {$second_distance < 0} {
+    set second_distance Inf
+  }
+  return [expr {$first_distance < $second_distance ? -1 : $first_distance > $second_distance}]
+}
+
 proc copy_net {revb_net} {
   global copied_nets touched_nets
   if {[info exists copied_nets($revb_net)]} {
@@ -271,16 +388,26 @@ proc copy_net {revb_net} {
   }
   set same [$::block findNet [$revb_net getName]]
   if {$same ne "NULL" && [net_value $same] == [net_value $revb_net]} {
-    set copied_nets($revb_net) $same
-    lappend touched_nets [$same getName]
-    return $same
+    set net [nearest_copy $same]
+    set copied_nets($revb_net) $net
+    lappend touched_nets [$net getName]
+    return $net
   }
   set driver [net_driver $revb_net]
   if {$driver eq ""} {
     error "net [$revb_net getName] of revision B has no driver"
   }
   if {[string match *dbBTerm $driver] || [is_source [$driver getInst]]} {
-    set net [source_net $driver]
+    set net [nearest_copy [source_net $driver]]
+    set copied_nets($revb_net) $net
+    lappend touched_nets [$net getName]
+    return $net
+  }
+  set key [function_key $revb_net]
+  if {$key ne "" && [dict exists $::known_functions $key]} {
+    set nets [lsort -command compare_distance [dict get $::known_functions $key]]
+    set net [nearest_copy [lindex $nets 0]]
+    puts "  reused: [$net getName] for [$revb_net getName]"
     set copied_nets($revb_net) $net
     lappend touched_nets [$net getName]
     return $net
@@ -375,7 +502,8 @@ while {[llength $pending]} {
   set driver [net_driver $net]
   if {$driver ne "" && ![string match *dbBTerm $driver]} {
     set inst [$driver getInst]
-    if {[is_source $inst]} {
+    # Dead cells outside the crossbar stay, because the frozen layout may change only u_linebuf/u_xbar.
+    if {[is_source $inst] || ![string match u_linebuf/u_xbar/* [$inst getName]]} {
       lappend touched_nets $name
       continue
     }
@@ -412,18 +540,22 @@ foreach name $removed {
   puts "  removed: $name"
 }
 
-# Taps on far nets
+# Taps on revision A nets
 # A copied gate that reads a revision A net straight from a far driver adds
 # a long branch to that driver. On run r07's database the branch to
 # u_unpack/line_row[9] loaded its flop (sdfxtp_1) with 168 fF, and a buffer
 # in the ECO region left that branch where it was. The new loads of such a
-# net therefore go behind a buffer at the point of the macro channels
-# nearest to the driver, and a second buffer in the ECO region receives the
-# long wire. Its larger gate keeps that wire within the antenna rule, which
-# the copied gates alone broke on met4 by up to 1.8 times.
-proc eco_buffer {name x y in_region input} {
-  global block group added tap_master
-  set buffer [odb::dbInst_create $block $tap_master $name]
+# net therefore go behind a small buffer at the point of the macro channels
+# nearest to the driver, which a buf_16 beside it repeats down the band to a
+# third buffer in the ECO region. The receiving buf_8 has the larger gate
+# that keeps the long wire within the antenna rule, which the copied gates
+# alone broke on met4 by up to 1.8 times. A driver nearer to the region than
+# to a channel gets one buffer in the region, and so does a near driver with
+# several new loads. On run r10's database five copied loads on the nor4_4
+# of u_linebuf/u_pack_b/_1730_ raised its slew at ss to 1.02 ns.
+proc eco_buffer {name master x y in_region input} {
+  global block group added
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {$in_region} {
@@ -439,8 +571,8 @@ proc eco_buffer {name x y in_region input} {
 set dbu [$block getDbUnitsPerMicron]
 set region_boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 set channel_areas [allowed_areas $block]
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set tap_margin [expr {20 * $dbu}]
+set region_margin [expr {5 * $dbu}]
 set taps 0
 foreach name [lsort -unique $touched_nets] {
   set net [$block findNet $name]
@@ -461,23 +593,26 @@ foreach name [lsort -unique $touched_nets] {
   }
   if {![llength $new_loads] || ![llength $driver_xy]} continue
   lassign $driver_xy x y
-  if {abs($x - $region_x) + abs($y - $region_y) < 100 * $dbu} continue
-  lassign [nearest_point $x $y $region_boxes 0] region_distance
+  set near [expr {abs($x - $region_x) + abs($y - $region_y) < 100 * $dbu}]
+  if {$near && [llength $new_loads] < 2} continue
+  lassign [nearest_point $x $y $region_boxes $region_margin] region_distance near_x near_y
   lassign [nearest_point $x $y $channel_areas $tap_margin] channel_distance tap_x tap_y
   set tap_name [eco_name $name]_tap
-  if {$region_distance <= $channel_distance} {
-    set load_net [eco_buffer $tap_name $region_x $region_y 1 $net]
+  if {$near || $region_distance <= $channel_distance} {
+    set load_net [eco_buffer $tap_name [expr {$near ? "buf_4" : "buf_8"}] $near_x $near_y 1 $net]
+    set tap_xy [list $near_x $near_y]
   } else {
-    set long_net [eco_buffer $tap_name $tap_x $tap_y 0 $net]
-    set load_net [eco_buffer [eco_name $name]_receive $region_x $region_y 1 $long_net]
+    set long_net [eco_buffer $tap_name buf_2 $tap_x $tap_y 0 $net]
+    set long_net [eco_buffer [eco_name $name]_drive buf_16 $tap_x $tap_y 0 $long_net]
+    set load_net [eco_buffer [eco_name $name]_receive buf_8 $region_x $region_y 1 $long_net]
+    set tap_xy [list $tap_x $tap_y]
   }
   foreach iterm $new_loads {
     $iterm disconnect
     $iterm connect $load_net
   }
   puts [format "  tap: %s at (%.1f, %.1f) um, %d new loads" $tap_name \
-    [expr {($region_distance <= $channel_distance ? $region_x : $tap_x) / double($dbu)}] \
-    [expr {($region_distance <= $channel_distance ? $region_y : $tap_y) / double($dbu)}] [llength $new_loads]]
+    [expr {[lindex $tap_xy 0] / double($dbu)}] [expr {[lindex $tap_xy 1] / double($dbu)}] [llength $new_loads]]
   incr taps
 }
 puts "tap buffers: $taps"
@@ -490,17 +625,63 @@ puts "tap buffers: $taps"
 if {[llength $added] > 150} {
   error "the ECO adds [llength $added] cells, more than the specification's 150"
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+legalize $added
+
+# Drive strength
+# The copied gates keep the sizes that synthesis chose for revision B alone,
+# and the taps were sized for estimates. Each new cell whose output slew at
+# ss exceeds 0.3 ns on the placed estimate is given the next drive of its
+# kind, and the pass repeats until none is left. The margin under the 0.5 ns
+# limit covers the detours of the routed wires.
+
+# STA names carry no escapes, so a pin is found by an exact expression.
+proc sta_pin {name} {
+  regsub -all {[^A-Za-z0-9_/]} [string map {\\ {}} $name] {\\&} pattern
+  return [get_pins -regexp ^$pattern\$]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind drive]} {
+    return ""
   }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] -> other size]} continue
+      if {$other ne $kind || $size <= $drive} continue
+      if {$best eq "" || $size < [lindex $best 0]} {
+        set best [list $size $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+set slew_target 0.3
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set resized {}
+  foreach name $added {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slew [get_property [sta_pin $name/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew <= $slew_target} continue
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger eq ""} {
+        puts [format "  no stronger cell for %s (%s), slew %.3f ns" $name [[$inst getMaster] getName] $slew]
+        continue
+      }
+      puts [format "  resized: %s %s -> %s, slew %.3f ns" $name [[$inst getMaster] getName] [$stronger getName] $slew]
+      $inst swapMaster $stronger
+      lappend resized $name
+      break
+    }
+  }
+  if {![llength $resized]} break
+  legalize $added
 }
+
 check_placement -verbose
 set outside {}
 foreach name $added {
@@ -578,12 +759,7 @@ source $::env(RDN_ROOT)/flow/constraints/rdn_flow.sdc
 # sign-off slack check is the measure of the layout.
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# STA names carry no escapes, so a pin is found by an exact expression.
-proc sta_pin {name} {
-  regsub -all {[^A-Za-z0-9_/]} [string map {\\ {}} $name] {\\&} pattern
-  return [get_pins -regexp ^$pattern\$]
-}
+report_check_types -max_slew -violators
 
 set endpoint_pins [lmap name $changed {sta_pin $name}]
 set missed 0

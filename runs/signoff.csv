@@ -21,7 +21,7 @@ rdn_revb,bench_throughput_pct,100
 rdn_revb,cell_area_um2,482742
 rdn_revb,core_area_um2,6.77904e+06
 rdn_revb,die_area_um2,6.83954e+06
-rdn_revb,excepted_endpoints,1674
+rdn_revb,excepted_endpoints,1678
 rdn_revb,exceptions,8
 rdn_revb,hold_slack_ns,0.175324
 rdn_revb,max_delays_ns,52.12
