@@ -169,9 +169,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup2
 	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_setup --only parasitics --out $(BUILD)/eco_parasitics
-	RDN_ECO_ROUND=slew RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_setup.odb RDN_ECO_OUT=$(BUILD)/eco_slew.odb \
+	RDN_ECO_ROUND=slew RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_setup.odb RDN_ECO_OUT=$(BUILD)/eco_slew1.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew1
+	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_slew1 --only parasitics --out $(BUILD)/eco_parasitics
+	RDN_ECO_ROUND=slew RDN_ECO_PASS=2 RDN_ECO_IN=$(BUILD)/eco_slew1.odb RDN_ECO_OUT=$(BUILD)/eco_slew.odb \
+	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew2
 	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_slew --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_slew.odb RDN_ECO_OUT=$(RESULTS)/5_route.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \

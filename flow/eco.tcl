@@ -87,10 +87,11 @@ if {$round eq "setup"} {
 } elseif {$round eq "slew"} {
   # repair_design buffers on Steiner estimates, so it leaves the nets that
   # the router took round the macros, and the antenna diodes that pile up
-  # beside a macro pin (56 on one address net in run r10). Such a net is
-  # split by a buffer halfway along, and a macro pin gets a second buffer
-  # beside it. The diodes stand beside the load, so they go to the load's
-  # new short net. They are moved rather than removed, because
+  # beside a macro pin (56 on one address net in run r10). The slow loads
+  # of such a net go behind a buffer halfway between the driver and their
+  # centre, and a single macro pin gets a second buffer beside it. The
+  # diodes nearer the slow loads than the driver go with them. They are
+  # moved rather than removed, because
   # repair_antennas numbers its diodes by count and crashed (signal 11 in
   # setDiodeLoc) on a name that was still taken.
   source $::env(RDN_ROOT)/flow/eco_common.tcl
@@ -112,6 +113,7 @@ if {$round eq "setup"} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     set net [$iterm getNet]
     dict set slow_nets [$net getName] $name 1
   }
@@ -120,46 +122,59 @@ if {$round eq "setup"} {
   dict for {net_name names} $slow_nets {
     set net [$block findNet $net_name]
     set driver ""
-    set loads {}
+    set loads 0
+    set diodes {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        lappend loads $iterm
+      } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes $iterm
+      } else {
+        incr loads
       }
     }
-    if {[$net getSigType] eq "CLOCK" || $driver eq "" || [llength $loads] != 1} {
-      puts "ECO slew: net $net_name left as it is ([$net getSigType], [llength $loads] loads)"
+    if {[$net getSigType] eq "CLOCK" || $driver eq ""} {
+      puts "ECO slew: net $net_name left as it is ([$net getSigType], $loads loads)"
       continue
     }
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        lappend diodes $iterm
-      }
+
+    # The slow loads go behind one buffer halfway to their centre
+    set slow [lmap name [dict keys $names] {sta::sta_to_db_pin [sta::find_pin $name]}]
+    set x1 0
+    set y1 0
+    foreach load $slow {
+      set box [$load getBBox]
+      set x1 [expr {$x1 + ([$box xMin] + [$box xMax]) / 2}]
+      set y1 [expr {$y1 + ([$box yMin] + [$box yMax]) / 2}]
     }
-    set load [lindex $loads 0]
+    set x1 [expr {$x1 / [llength $slow]}]
+    set y1 [expr {$y1 / [llength $slow]}]
     lassign [[$driver getInst] getLocation] x0 y0
-    set box [$load getBBox]
-    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
     set point [nearest_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $areas $margin]
     incr split
-    insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin [$load getName]] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $slow {sta::find_pin [$load getName]}] \
       -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
-      -buffer_name eco_slew_${split} -net_name eco_slew_net_${split}
-    if {[[[$load getInst] getMaster] isBlock]} {
+      -buffer_name eco_slew${pass}_${split} -net_name eco_slew${pass}_net_${split}
+    set load [lindex $slow 0]
+    if {[llength $slow] == 1 && [[[$load getInst] getMaster] isBlock]} {
       set point [nearest_point $x1 $y1 $areas $margin]
       insert_buffer -buffer_cell $buffer_cell -load_pins [sta::find_pin [$load getName]] \
         -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
-        -buffer_name eco_slew_${split}_pin -net_name eco_slew_net_${split}_pin
+        -buffer_name eco_slew${pass}_${split}_pin -net_name eco_slew${pass}_net_${split}_pin
     }
-    set load_net [$load getNet]
+
+    # Diodes nearer the slow loads than the driver follow them
+    set moved 0
     foreach iterm $diodes {
-      $iterm disconnect
-      $iterm connect $load_net
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+        set load_net [[lindex $slow 0] getNet]
+        $iterm disconnect
+        $iterm connect $load_net
+        incr moved
+      }
     }
-    puts "ECO slew: net $net_name split before [$load getName], [llength $diodes] diodes moved to its net"
+    puts "ECO slew: net $net_name split before [llength $slow] of $loads loads, $moved diodes moved"
   }
   puts "ECO slew: $split nets split"
 
@@ -180,6 +195,11 @@ if {$round eq "setup"} {
       set pin [sta::find_pin [$iterm getName]]
       set slew [get_property $pin slew_max]
       if {$slew <= 0.2} continue
+      set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [[$other getInst] getName] : [continue]}}] 0]
+      if {[string match *eco_clock* $driver]} {
+        puts [format "ECO slew: clock pin %s at %.3f ns already has its buffer" [$iterm getName] $slew]
+        continue
+      }
       set diodes {}
       set loads 0
       foreach other [$net getITerms] {
@@ -199,7 +219,7 @@ if {$round eq "setup"} {
       incr clock_buffers
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
         -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
-        -buffer_name eco_clock_${clock_buffers} -net_name eco_clock_net_${clock_buffers}
+        -buffer_name eco_clock${pass}_${clock_buffers} -net_name eco_clock${pass}_net_${clock_buffers}
       set pin_net [$iterm getNet]
       $pin_net setSigType CLOCK
       foreach other $diodes {
@@ -210,6 +230,53 @@ if {$round eq "setup"} {
     }
   }
   puts "ECO slew: $clock_buffers macro clock pins buffered"
+
+  # Macro outputs over capacitance
+  # The router reaches a dout1 pin through the crowded met3 along the
+  # macro's edge. In run r12 it took bank 9's dout1[24] 270 um round to a
+  # buffer 35 um away, 49.6 fF against the macro's 27.56 fF. A buffer
+  # 10 um out from the pin's edge of the macro takes over the net's loads,
+  # so that the pin reaches it straight across the edge. The macro channels
+  # of the revision B ECO are no guide here, because the band between the
+  # macro rows is not one of them, and a buffer put in the nearest channel
+  # landed 250 um from the pin. The bound is 90% of the macro's Liberty
+  # limit.
+  set output_buffers 0
+  set_max_capacitance [expr {0.9 * 0.02756}] [current_design]
+  with_output_to_variable capacitance_report {report_check_types -max_capacitance -violators -digits 4}
+  foreach line [split $capacitance_report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> name capacitance]} {
+      error "capacitance report line not read: $line"
+    }
+    if {![string match */u_macro/* $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "capacitance report names pin $name, which the block lacks"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [[$iterm getInst] getBBox]
+    set distances [dict create \
+      west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+      south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    switch $edge {
+      west {set x [expr {[$macro xMin] - $margin}]}
+      east {set x [expr {[$macro xMax] + $margin}]}
+      south {set y [expr {[$macro yMin] - $margin}]}
+      north {set y [expr {[$macro yMax] + $margin}]}
+    }
+    incr output_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_output${pass}_${output_buffers} -net_name eco_output${pass}_net_${output_buffers}
+    puts [format "ECO slew: macro output %s at %.1f fF gets a buffer" $name [expr {$capacitance * 1000}]]
+  }
+  puts "ECO slew: $output_buffers macro outputs buffered"
 } else {
   repair_timing -hold -hold_margin 0.1 -verbose
 }
