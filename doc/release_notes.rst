@@ -9,12 +9,10 @@ a functional ECO on the routed revision A database, so both have the same
 outline, pins, macros, clock tree and power grid. The car maker's
 image-quality approval decides which one ships.
 
-Neither revision is signed off. Revision A's figures below come from run
-r10 (flow of commit 3c9f03d, built in the working build and signed off with
-``signoff run --record``), revision B's from the ECO on run r10's database
-(commit c09b5e7).
-The current flow has not yet been run as one ``make signoff`` on a fresh
-clone. The open items and their causes are listed at the end.
+Neither revision is signed off. The figures below come from run r13, one
+``make signoff`` on a fresh clone of commit e22bb21, which rebuilt both
+revisions to GDS and signed off both levels. The open items and their
+causes are listed at the end.
 
 Deliverables
 ------------
@@ -43,22 +41,23 @@ interface, the integration notes, the floorplan note and the design review.
 Figures
 -------
 
-Revision A, from run r10:
+Revision A, from run r13:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
 ==================================  ==============================  ===========================
 throughput                          one pixel per clock             100%
 latency beyond six lines            at most 45 clocks, fixed        39 clocks, constant
-setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.375 ns (estimate)
-hold, every corner and mode         no violation                    +0.175 ns
-clock-pin slew at tt                150 ps                          122 ps, none over
-slew and capacitance                Liberty and SDC limits          10 pins over 0.5 ns at ss
+setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.199 ns (estimate)
+hold, every corner and mode         no violation                    +0.132 ns
+clock-pin slew at tt                150 ps                          125 ps, none over
+slew and capacitance                Liberty and SDC limits          5 pins over 0.5 ns at ss,
+                                                                    1 pin over capacitance
                                                                     (open)
 die area                            6,830,000 to 6,850,000 um2      6,839,543 um2
 static IR drop per rail             3%                              0.019% VDD, 0.013% VSS
                                                                     (estimate)
-power at the workload, tt           (none)                          88.3 mW (estimate)
+power at the workload, tt           (none)                          88.5 mW (estimate)
 DRC, LVS, antenna                   clean                           clean
 equivalence, RTL comparison         pass                            pass
 scan                                eight chains                    6,282 flops, all shift

@@ -15,37 +15,45 @@ ECO on the routed revision A, mirrors about the edge.
 
 ## Status
 
-The design is **not signed off**, at either revision. Revision A figures
-come from run r10 (runs/r10_tree_rules_and_eco_rounds.rst): the flow of
-commit 3c9f03d rebuilt in the working build from placement to GDS, then
-`signoff run signoff/rdn.toml --record`, whose figures are in
-`runs/signoff.csv`. It was not a `make signoff` from a fresh clone, so the
-done-when of the closure work is not met. Figures on paths through the
-SRAMs, the power and the IR drop rest on the SRAMs' typical-only model and
-are estimates.
+The design is **not signed off**, at either revision. The figures below
+come from run r13 (runs/r12_r13_clean_checkout_runs.rst): one `make
+signoff` on a fresh clone of commit e22bb21 with `build/` on an empty
+folder. It rebuilt revision A to GDS in 81 minutes and ran every step in
+136 minutes, and 3 of its 7 sign-off steps failed.
+Run r12, the same revision A flow on a fresh clone of commit 50cc1a9, is in
+the same record. Figures on paths through the SRAMs, the power and the IR
+drop rest on the SRAMs' typical-only model and are estimates.
 
-- Revision A: `SIGNOFF OPEN rdn`: 28 passed; open `electrical` only
-  (10 pins over the 0.5 ns slew limit at ss, worst 1.006 ns on one net that
-  the router detoured to 1.85 mm). Clocks, DRC, LVS, antenna, equiv, rtl,
-  mutants, crossings, setup, hold, power and IR pass. Of the project's own
-  checks the scan shift, outline, pin edges, latency and IR share pass; the
-  clock check passes every port group and macro but fails on clock-pin
-  slew at tt on the platform's extraction (18 macro clock pins over
-  150 ps).
-- Revision B, the ECO (flow of commit c09b5e7) on run r10's database,
-  `signoff run signoff/rdn_revb.toml --record`: `SIGNOFF FAIL rdn_revb`:
-  28 passed; failed `frozen` (the ECO's sweep removed one dead buffer
-  outside the crossbar, `wire26552`); open `electrical` (53 pins over 0.5 ns
-  at ss, worst 1.018 ns at the ECO's copied gates). Equiv, rtl, slack, DRC,
-  LVS, antenna and clocks pass. The ECO added 78 cells, moved none, removed
-  28, all inside the macro channels, and its netlist shifts through every
-  chain.
+- Revision A, run r13: `SIGNOFF FAIL rdn`: 28 passed; failed `electrical`
+  (5 pins over the 0.5 ns slew limit at ss on two-load nets, worst
+  0.73 ns, and bank 7's `dout1[27]` at 38.3 fF against 27.56 fF) and
+  `record` (`excepted_endpoints` 1,654 against the recorded 1,674).
+  Setup +0.199 ns, hold +0.132 ns, clocks, DRC, LVS, antenna, equiv, rtl,
+  gatesim, mutants, crossings, power and IR pass. Run r12 failed the same
+  two classes (one `dout1` pin at 49.6 fF; `excepted_endpoints` 1,682 and
+  setup slack 0.066 ns against the record), and every one of its own checks
+  passed, the clock check among them. In run r13 the clock check failed at
+  ss: bank 2's port 0 clock came 506 ps after the register mean, against
+  500 ps, because the ECO's buffer beside each `clk0` pin adds about 0.3 ns.
+- Revision B, the ECO of commit e22bb21 on run r13's database: `SIGNOFF FAIL rdn_revb`: 29 passed; failed `electrical` (revision A's own
+  misses, the same pins) and `record` (`excepted_endpoints` 1,654 against
+  1,678). Frozen, the cell goals, equiv, rtl, slack (+0.199/+0.132 ns),
+  DRC, LVS and antenna pass. The ECO added 43 cells, moved none and removed
+  26 crossbar gates, all inside the macro channels, and its netlist shifts
+  through every chain.
+- The flow of commit 118c161 mends both revision A classes: a second pass
+  of the ECO's slew round that also splits multi-load nets and buffers macro
+  outputs over 90% of their limit (tried on run r13's database: electrical
+  passes at every corner), and fence members sorted before legalization,
+  which made detailed placement repeat from both runs' databases. A clean
+  run of that commit (r14) was started and had not finished at this
+  commit.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), which the locked `die_area_um2` goal checks.
 
-### Revision A against the targets (run r10)
+### Revision A against the targets (run r13)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -54,32 +62,32 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | standard cells | about 36,000 (estimate) | 40,500 after synthesis at `THRESHOLD_REFRESH` = 8, 12.5% over | sign-off `size` |
 | macros | ten 512 x 32 SRAMs | ten, 2,845,385 um2 | sign-off `goals` |
 | die area | 6,830,000 to 6,850,000 um2 | 6,839,543 um2 | sign-off `goals` |
-| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.375 ns (estimate) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.175 ns (ff) | sign-off `slack` |
-| port skew | within the sign-off bound | 0.228 ns at ss, met at every corner | sign-off `clocks` |
-| clock-pin slew at tt | 150 ps | 122 ps, none of 6,282 register pins over | sign-off `clocks` |
-| clock-pin slew at tt, macros included | 150 ps | 18 of 6,322 pins over, worst 242 ps at bank 0's `clk0` (platform extraction) | scripts/check_clocks.tcl (fails) |
-| slew and capacitance | Liberty and SDC limits | 10 pins over 0.5 ns at ss (worst 1.006 ns), 1 at tt; none over capacitance | sign-off `electrical` (open) |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.199 ns (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.132 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.252 ns at ss, met at every corner | sign-off `clocks` |
+| clock-pin slew at tt | 150 ps | 125 ps, none of 6,282 register pins over | sign-off `clocks` |
+| clock-pin slew at tt, macros included | 150 ps | run r12: none of 6,322 pins over, worst 135 ps at bank 0's `clk0` (platform extraction); run r13: none over, worst 136 ps, but bank 2 506 ps from the register mean at ss against 500 ps (fails) | scripts/check_clocks.tcl |
+| slew and capacitance | Liberty and SDC limits | 5 pins over 0.5 ns at ss (worst 0.73 ns), 1 pin over capacitance (38.3 fF against 27.56 fF) | sign-off `electrical` (fails) |
 | outline | 2:1, 48% starting utilization | die 1.993:1, 47.9% at the floorplan, 50.0% routed | scripts/check_outline.tcl |
-| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.3 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
+| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.5 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
 | pins | none on the south edge | none | scripts/check_pin_edges.tcl |
 | signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
 | scan | full scan, eight chains | 6,282 flops in 8 chains, all shift on the final netlist | scripts/scan_shift.py |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone) | sign-off `mutants` |
-| power | | 88.3 mW (estimate) | sign-off `power` |
+| power | | 88.5 mW (estimate) | sign-off `power` |
 
-### Revision B against the targets (run r10's database)
+### Revision B against the targets (run r13's database)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| cells added by the ECO | at most 150 | 78 (77 of the ECO, 1 antenna diode) | sign-off `goals`, scripts/check_eco_cells.py |
+| cells added by the ECO | at most 150 | 43 | sign-off `goals`, scripts/check_eco_cells.py |
 | cells moved | at most 300 | 0 | sign-off `frozen` |
-| cells outside the crossbar changed | none | 1 (`wire26552`, removed as dead) | sign-off `frozen` (fails) |
+| cells outside the crossbar changed | none | none (26 crossbar gates removed) | sign-off `frozen` |
 | cells in the macro channels | all | all | scripts/check_eco_cells.py |
 | equivalence with revision B's netlist | proved | proved | sign-off `equiv` |
-| setup, ss | no violation | met (every slack item) | sign-off `slack` |
-| slew | 0.5 ns | 53 pins over at ss, worst 1.018 ns at `u_linebuf/u_xbar/eco_806` | sign-off `electrical` (open) |
+| setup, ss / hold, ff | no violation | +0.199 ns / +0.132 ns | sign-off `slack` |
+| slew and capacitance | Liberty and SDC limits | revision A's 5 slew and 1 capacitance misses, none on the ECO's cells | sign-off `electrical` (fails) |
 | DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | scan | every chain shifts | 9 passed, 0 failed | scripts/scan_shift.py |
 | bench on revision B | every run passes | 12 of 12, with `edges_b` and the workload against the model's revision B | `make revb-bench` |
@@ -88,13 +96,13 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause and next step |
 |---|---|---|
-| `rdn:electrical` | 10 pins over 0.5 ns at ss, worst 1.006 ns (r10) | a `clkbuf_16` to `buf_16` net 543 um apart that the router detoured to 1.85 mm (0.337 pF), which the ECO's `repair_design` does not see on its Steiner estimates; the rest 0.50 to 0.66 ns on bank 0 to 2 inputs and one `u_regs` net. Next: reroute or split nets whose routed length is far above their span |
-| `rdn_revb:electrical` | 53 pins over 0.5 ns at ss, worst 1.018 ns (r10 database) | the ECO's copied cells and taps are sized for estimates; on run r08's database a sizing change cut the ECO's own misses from 45 to 10 but broke its antenna session, so it is not in the flow |
-| `rdn_revb:frozen` | 1 cell outside the crossbar removed (r10 database) | the sweep of dead gates removed `wire26552`, a revision A buffer that only fed the old decode; next: keep dead cells outside the crossbar |
-| `target-clocks` (own) | 18 macro clock pins over 150 ps at tt, worst 242 ps (r10) | the bank gates' nets to the macros' `clk0` pins, on the platform's extraction; sign-off's register-pin check passes |
+| `rdn:electrical` | 5 pins over 0.5 ns at ss, worst 0.73 ns; 1 `dout1` pin at 38.3 fF (r13) | the ECO's slew round skipped two-load nets, and the router took a `dout1` net 270 um round to a buffer 35 um away; commit 118c161 splits multi-load nets, buffers macro outputs and runs the round twice (passes on r13's database), not yet run on a clean checkout |
+| `rdn:record` | `excepted_endpoints` 1,654 and 1,682 against 1,674; setup slack 0.066 ns in r12 (r12, r13) | detailed placement differed between clean runs because fence groups listed their cells in different orders; sorted in commit 118c161. The record can pass only once two clean runs of one flow agree |
+| `rdn_revb:electrical`, `rdn_revb:record` | as revision A's (r13) | revision B inherits revision A's layout; the ECO's own cells meet every limit |
+| `target-clocks` (own) | bank 2's port 0 clock 506 ps from the register mean at ss, against 500 ps (r13) | the ECO's buffer beside each `clk0` pin; the flow after commit 118c161 moves the pin's own leaf buffer beside the pin instead |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| clean-clone run | not run on the flow of run r10 | one `make signoff` on a fresh clone of the current flow remains to be run and recorded |
+| hand-off views | built for run r10 (revision A) | not rebuilt from a clean run; revision B's views not built |
 | release | not run | `signoff run --release` needs SIGNOFF PASS at both levels |
 
 ## Tools
