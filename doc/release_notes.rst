@@ -63,18 +63,19 @@ equivalence, RTL comparison         pass                            pass
 scan                                eight chains                    6,282 flops, all shift
 ==================================  ==============================  ===========================
 
-Revision B, from the ECO on run r10's database:
+Revision B, from the ECO on run r13's database:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
 ==================================  ==============================  ===========================
-cells added                         at most 150                     78, one of them a diode
+cells added                         at most 150                     43
 cells moved                         at most 300                     0
-cells outside the crossbar          none                            1 removed (open)
+cells outside the crossbar          none                            none
 cells in the macro channels         all                             all
 equivalence with its netlist        pass                            pass
-setup and hold                      no violation                    met
-slew                                0.5 ns                          53 pins over at ss (open)
+setup and hold                      no violation                    +0.199 ns, +0.132 ns
+slew and capacitance                Liberty and SDC limits          revision A's misses only
+                                                                    (open)
 DRC, LVS, antenna                   clean                           clean
 bench, with ``edges_b``             every run passes                12 of 12
 ==================================  ==============================  ===========================
@@ -85,20 +86,22 @@ Open items
 Every open item stands in ``signoff/pending`` with its figure, and the
 README gives its cause and next step. In short:
 
-- ``electrical``, revision A: 10 pins over the slew limit at ss, worst
-  1.006 ns on one net that the router detoured to 1.85 mm, which the
-  post-route ECO's repair does not see on its estimates.
-- ``electrical``, revision B: revision A's misses, and the ECO's own
-  copied gates and taps (53 pins over at ss, worst 1.018 ns).
-- ``frozen``, revision B: the ECO's sweep of dead gates removed one
-  revision A buffer outside the crossbar (``wire26552``).
-- The project's clock check: 18 macro clock pins over 150 ps at tt on the
-  platform's extraction (worst 242 ps); sign-off's check of the register
-  clock pins passes.
-- The current flow has not been run as one ``make signoff`` on a fresh
-  clone.
+- ``electrical``, both revisions: in run r13, five slow pins on two-load
+  nets that the ECO's slew round skipped, and one ``dout1`` net that the
+  router took 270 um round (38.3 fF against 27.56 fF). The flow after run
+  r13 splits multi-load nets, buffers macro outputs and runs the round
+  twice, which passed on run r13's database but has not finished on a
+  clean checkout.
+- ``record``, both revisions: the count of excepted endpoints differed
+  between clean runs (1,682 and 1,654 against 1,674), as did detailed
+  placement. Fence members are now sorted before legalization, which made
+  placement repeat, but two clean runs of one flow have not yet been
+  compared.
+- The project's clock check: in run r13 bank 2's port 0 clock came 506 ps
+  after the register mean at ss, against 500 ps.
 - Mutant 11 survives, because its only route to a port is a drain whose
   value the specification leaves open (design review S6).
 - Metal fill is left to chip assembly.
+- The hand-off views were last built from run r10 (revision A only).
 
 ``signoff run --release`` was not run, because neither level passes.
