@@ -181,9 +181,13 @@ if {$round eq "setup"} {
   # Macro clock pins
   # A macro's clk0 pin lies at its far corner, about 400 um from the bank's
   # leaf buffer in the channel, which gave up to 380 ps of slew at ss and
-  # 242 ps at tt. A clock buffer in the channel beside the pin drives it
-  # instead, and takes over the pin's diodes. It is a clkbuf_16, because a
-  # clkbuf_8 left bank 0's clk0 at 206 ps at tt behind its 66 diodes. The
+  # 242 ps at tt. The leaf buffer that drives the pin alone moves to the
+  # channel beside it, so the long wire goes to its input. A buffer added
+  # there instead (run r13) made bank 2's clk0 506 ps later than the
+  # register mean at ss, against the 500 ps that the macros' ports allow.
+  # Where the driver is no such leaf, a clkbuf_16 is added beside the pin
+  # and takes over its diodes (a clkbuf_8 left bank 0's clk0 at 206 ps at
+  # tt behind 66 diodes). The
   # bound of 0.2 ns at ss is the 150 ps at tt scaled by the ratio of the two
   # corners on these nets.
   set clock_buffers 0
@@ -216,6 +220,18 @@ if {$round eq "setup"} {
       set box [$iterm getBBox]
       set point [nearest_point [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] $areas $margin]
+      set leaf [$block findInst $driver]
+      if {[string match *clkbuf* [[$leaf getMaster] getName]]} {
+        lassign [$leaf getLocation] x y
+        if {abs($x - [lindex $point 1]) + abs($y - [lindex $point 2]) < 50 * $dbu} {
+          puts [format "ECO slew: clock pin %s at %.3f ns already has its leaf beside it" [$iterm getName] $slew]
+          continue
+        }
+        $leaf setLocation [lindex $point 1] [lindex $point 2]
+        incr clock_buffers
+        puts [format "ECO slew: clock pin %s at %.3f ns, leaf %s moved beside it" [$iterm getName] $slew $driver]
+        continue
+      }
       incr clock_buffers
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
         -location [list [expr {[lindex $point 1] / double($dbu)}] [expr {[lindex $point 2] / double($dbu)}]] \
@@ -229,7 +245,7 @@ if {$round eq "setup"} {
       puts [format "ECO slew: clock pin %s at %.3f ns gets a buffer, %d diodes moved" [$iterm getName] $slew [llength $diodes]]
     }
   }
-  puts "ECO slew: $clock_buffers macro clock pins buffered"
+  puts "ECO slew: $clock_buffers macro clock pins given a near driver"
 
   # Macro outputs over capacitance
   # The router reaches a dout1 pin through the crowded met3 along the

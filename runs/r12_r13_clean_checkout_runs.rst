@@ -91,12 +91,36 @@ groups listed their members in different orders. From each of the two
 resized databases the legalizer placed 11 cells of the ECO region
 differently, and the placement optimizer spread that to 20,378 cells. With
 each group's members sorted by name before legalization (commit 118c161)
-the two databases gave the same detailed placement. Sign-off's exception
+the two databases gave the same detailed placement. Two clean clones of
+that commit, the CI run and run r14, then placed all 98,127 instances
+alike in name, master, place and orientation. Sign-off's exception
 audit lists scan-in pins among the endpoints that the exceptions reach, but
 why their count differs between two runs with the same global placement
 and scan chains was not traced. Whether the later stages repeat once
 placement does is not yet shown, and the record cannot pass on a clean
 checkout until two runs of one flow agree.
+
+After run r13
+-------------
+
+The flow after run r13 moves the macros' ``clk0`` leaf buffers beside their
+pins rather than adding a buffer there (floorplan note, Post-route ECO). It
+ran on run r13's ``eco_setup`` database through both slew passes, the hold
+round and the final stage, in a scratch folder, followed by sign-off's
+``parasitics``, ``electrical``, ``slack`` and ``clocks`` and the own clock
+check. DRC, LVS and the rest were not run on that trial.
+
+=====================================  ==============  ==============
+figure                                 run r13         trial
+=====================================  ==============  ==============
+pins over 0.5 ns slew, ss              5               0
+pins over capacitance                  1               0
+setup slack, ss (ns)                   +0.199          +0.196
+hold slack (ns)                        +0.132          +0.112
+worst macro clock pin, tt (ps)         136             138
+macro port offsets at ss (ps)          -303 to +506    -171 to +364
+own clock check                        fails           passes
+=====================================  ==============  ==============
 
 Worst paths of run r13
 ----------------------

@@ -45,9 +45,13 @@ drop rest on the SRAMs' typical-only model and are estimates.
   of the ECO's slew round that also splits multi-load nets and buffers macro
   outputs over 90% of their limit (tried on run r13's database: electrical
   passes at every corner), and fence members sorted before legalization,
-  which made detailed placement repeat from both runs' databases. A clean
-  run of that commit (r14) was started and had not finished at this
-  commit.
+  which made detailed placement repeat from both runs' databases (a CI
+  clone and run r14 then placed every instance alike). The flow after
+  commit 118c161 also moves each macro's `clk0` leaf buffer beside its pin
+  instead of adding one there, which on run r13's database passed the own
+  clock check (offsets -171 to +364 ps against 500) with electrical and
+  clocks passing. A clean run of commit 118c161 (r14) was started and had
+  not finished at this commit.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -99,7 +103,7 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | `rdn:electrical` | 5 pins over 0.5 ns at ss, worst 0.73 ns; 1 `dout1` pin at 38.3 fF (r13) | the ECO's slew round skipped two-load nets, and the router took a `dout1` net 270 um round to a buffer 35 um away; commit 118c161 splits multi-load nets, buffers macro outputs and runs the round twice (passes on r13's database), not yet run on a clean checkout |
 | `rdn:record` | `excepted_endpoints` 1,654 and 1,682 against 1,674; setup slack 0.066 ns in r12 (r12, r13) | detailed placement differed between clean runs because fence groups listed their cells in different orders; sorted in commit 118c161. The record can pass only once two clean runs of one flow agree |
 | `rdn_revb:electrical`, `rdn_revb:record` | as revision A's (r13) | revision B inherits revision A's layout; the ECO's own cells meet every limit |
-| `target-clocks` (own) | bank 2's port 0 clock 506 ps from the register mean at ss, against 500 ps (r13) | the ECO's buffer beside each `clk0` pin; the flow after commit 118c161 moves the pin's own leaf buffer beside the pin instead |
+| `target-clocks` (own) | bank 2's port 0 clock 506 ps from the register mean at ss, against 500 ps (r13) | the ECO's buffer beside each `clk0` pin; the flow now moves the pin's own leaf buffer beside the pin instead (passes on r13's database, no clean run yet) |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | hand-off views | built for run r10 (revision A) | not rebuilt from a clean run; revision B's views not built |
