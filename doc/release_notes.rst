@@ -102,6 +102,7 @@ README gives its cause and next step. In short:
 - Mutant 11 survives, because its only route to a port is a drain whose
   value the specification leaves open (design review S6).
 - Metal fill is left to chip assembly.
-- The hand-off views were last built from run r10 (revision A only).
+- The hand-off views of both revisions come from run r13 (runs/handoff_r13.rst),
+  whose layouts are not signed off.
 
 ``signoff run --release`` was not run, because neither level passes.

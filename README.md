@@ -106,7 +106,7 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | `target-clocks` (own) | bank 2's port 0 clock 506 ps from the register mean at ss, against 500 ps (r13) | the ECO's buffer beside each `clk0` pin; the flow now moves the pin's own leaf buffer beside the pin instead (passes on r13's database, no clean run yet) |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| hand-off views | built for run r10 (revision A) | not rebuilt from a clean run; revision B's views not built |
+| hand-off views | built for both revisions from run r13 (runs/handoff_r13.rst) | neither revision is signed off, so the views serve integration trials only |
 | release | not run | `signoff run --release` needs SIGNOFF PASS at both levels |
 
 ## Tools
