@@ -24,7 +24,7 @@ file                            contents
 ==============================  ==============================================
 
 Each timing model is written in a session with its corner alone. The
-first clock-to-output arc reads 5.49 ns in the slow model and 1.99 ns in
+first delay arc of the file reads 5.49 ns in the slow model and 1.99 ns in
 the fast one, so the fast view does not carry the slow delays.
 
 Worst path of each report and its slack::
