@@ -9,10 +9,10 @@ a functional ECO on the routed revision A database, so both have the same
 outline, pins, macros, clock tree and power grid. The car maker's
 image-quality approval decides which one ships.
 
-Neither revision is signed off. The figures below come from run r13, one
-``make signoff`` on a fresh clone of commit e22bb21, which rebuilt both
-revisions to GDS and signed off both levels. The open items and their
-causes are listed at the end.
+Neither revision is signed off. Revision A's figures below come from run
+r14, one ``make signoff`` on a fresh clone of commit 118c161, and revision
+B's from run r13, the same kind of run on commit e22bb21. The open items and
+their causes are listed at the end.
 
 Deliverables
 ------------
@@ -41,23 +41,21 @@ interface, the integration notes, the floorplan note and the design review.
 Figures
 -------
 
-Revision A, from run r13:
+Revision A, from run r14:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
 ==================================  ==============================  ===========================
 throughput                          one pixel per clock             100%
 latency beyond six lines            at most 45 clocks, fixed        39 clocks, constant
-setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.199 ns (estimate)
-hold, every corner and mode         no violation                    +0.132 ns
-clock-pin slew at tt                150 ps                          125 ps, none over
-slew and capacitance                Liberty and SDC limits          5 pins over 0.5 ns at ss,
-                                                                    1 pin over capacitance
-                                                                    (open)
+setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.410 ns (estimate)
+hold, every corner and mode         no violation                    +0.131 ns
+clock-pin slew at tt                150 ps                          none over, macros included
+slew and capacitance                Liberty and SDC limits          none over
 die area                            6,830,000 to 6,850,000 um2      6,839,543 um2
 static IR drop per rail             3%                              0.019% VDD, 0.013% VSS
                                                                     (estimate)
-power at the workload, tt           (none)                          88.5 mW (estimate)
+power at the workload, tt           (none)                          88.6 mW (estimate)
 DRC, LVS, antenna                   clean                           clean
 equivalence, RTL comparison         pass                            pass
 scan                                eight chains                    6,282 flops, all shift
@@ -86,19 +84,12 @@ Open items
 Every open item stands in ``signoff/pending`` with its figure, and the
 README gives its cause and next step. In short:
 
-- ``electrical``, both revisions: in run r13, five slow pins on two-load
-  nets that the ECO's slew round skipped, and one ``dout1`` net that the
-  router took 270 um round (38.3 fF against 27.56 fF). The flow after run
-  r13 splits multi-load nets, buffers macro outputs and runs the round
-  twice, which passed on run r13's database but has not finished on a
-  clean checkout.
 - ``record``, both revisions: the count of excepted endpoints differed
-  between clean runs (1,682 and 1,654 against 1,674), as did detailed
-  placement. Fence members are now sorted before legalization, which made
-  placement repeat, but two clean runs of one flow have not yet been
-  compared.
-- The project's clock check: in run r13 bank 2's port 0 clock came 506 ps
-  after the register mean at ss, against 500 ps.
+  between four clean runs (1,674, 1,682, 1,654, 1,640). Placement now
+  repeats between clean runs, but the count still moved after it, for a
+  cause not yet traced.
+- ``electrical``, revision B: revision A's misses of run r13, whose flow
+  run r14 has since mended for revision A.
 - Mutant 11 survives, because its only route to a port is a drain whose
   value the specification leaves open (design review S6).
 - Metal fill is left to chip assembly.

@@ -15,49 +15,48 @@ ECO on the routed revision A, mirrors about the edge.
 
 ## Status
 
-The design is **not signed off**, at either revision. The figures below
-come from run r13 (runs/r12_r13_clean_checkout_runs.rst): one `make
-signoff` on a fresh clone of commit e22bb21 with `build/` on an empty
-folder. It rebuilt revision A to GDS in 81 minutes and ran every step in
-136 minutes, and 3 of its 7 sign-off steps failed.
-Run r12, the same revision A flow on a fresh clone of commit 50cc1a9, is in
-the same record. Figures on paths through the SRAMs, the power and the IR
-drop rest on the SRAMs' typical-only model and are estimates.
+The design is **not signed off**, at either revision. Revision A's figures
+come from run r14 (runs/r14_clean_checkout.rst): one `make signoff` on a
+fresh clone of commit 118c161 with `build/` on an empty folder, which
+rebuilt revision A to GDS in 80 minutes. Revision B's come from run r13
+(runs/r12_r13_clean_checkout_runs.rst), the same kind of run on commit
+e22bb21. Figures on paths through the SRAMs, the power and the IR drop rest
+on the SRAMs' typical-only model and are estimates.
 
-- Revision A, run r13: `SIGNOFF FAIL rdn`: 28 passed; failed `electrical`
-  (5 pins over the 0.5 ns slew limit at ss on two-load nets, worst
-  0.73 ns, and bank 7's `dout1[27]` at 38.3 fF against 27.56 fF) and
-  `record` (`excepted_endpoints` 1,654 against the recorded 1,674).
-  Setup +0.199 ns, hold +0.132 ns, clocks, DRC, LVS, antenna, equiv, rtl,
-  gatesim, mutants, crossings, power and IR pass. Run r12 failed the same
-  two classes (one `dout1` pin at 49.6 fF; `excepted_endpoints` 1,682 and
-  setup slack 0.066 ns against the record), and every one of its own checks
-  passed, the clock check among them. In run r13 the clock check failed at
-  ss: bank 2's port 0 clock came 506 ps after the register mean, against
-  500 ps, because the ECO's buffer beside each `clk0` pin adds about 0.3 ns.
-- Revision B, the ECO of commit e22bb21 on run r13's database: `SIGNOFF FAIL rdn_revb`: 29 passed; failed `electrical` (revision A's own
-  misses, the same pins) and `record` (`excepted_endpoints` 1,654 against
-  1,678). Frozen, the cell goals, equiv, rtl, slack (+0.199/+0.132 ns),
-  DRC, LVS and antenna pass. The ECO added 43 cells, moved none and removed
-  26 crossbar gates, all inside the macro channels, and its netlist shifts
-  through every chain.
-- The flow of commit 118c161 mends both revision A classes: a second pass
-  of the ECO's slew round that also splits multi-load nets and buffers macro
-  outputs over 90% of their limit (tried on run r13's database: electrical
-  passes at every corner), and fence members sorted before legalization,
-  which made detailed placement repeat from both runs' databases (a CI
-  clone and run r14 then placed every instance alike). The flow after
-  commit 118c161 also moves each macro's `clk0` leaf buffer beside its pin
-  instead of adding one there, which on run r13's database passed the own
-  clock check (offsets -171 to +364 ps against 500) with electrical and
-  clocks passing. A clean run of commit 118c161 (r14) was started and had
-  not finished at this commit.
+- Revision A, run r14: `SIGNOFF FAIL rdn`: 29 passed; failed `record`
+  alone (`excepted_endpoints` 1,640 against the recorded 1,674). Setup
+  +0.410 ns, hold +0.131 ns, electrical (worst 0.450 ns, 22.7 fF), clocks,
+  DRC, LVS, antenna, equiv, rtl, gatesim, mutants, crossings, power and IR
+  pass, and so does every own check (scan shift 9 of 9; macro clock ports
+  -266 to +420 ps of the register mean at ss, worst macro clock pin 135 ps
+  at tt). Four clean runs have given four counts of excepted endpoints
+  (1,674, 1,682, 1,654, 1,640), so the record can pass only once the count
+  repeats between two clean runs of one flow.
+- Revision B, the ECO of commit e22bb21 on run r13's database: `SIGNOFF
+  FAIL rdn_revb`: 29 passed; failed `electrical` (revision A's own misses
+  of run r13, the same pins) and `record` (`excepted_endpoints` 1,654
+  against 1,678). Frozen, the cell goals, equiv, rtl, slack
+  (+0.199/+0.132 ns), DRC, LVS and antenna pass. The ECO added 43 cells,
+  moved none and removed 26 crossbar gates, all inside the macro channels,
+  and its netlist shifts through every chain. Revision B of run r14 was
+  still running at this commit.
+- Runs r12 and r13 failed `electrical` too (one `dout1` pin each at 49.6
+  and 38.3 fF, and five slow pins on two-load nets in r13). Commit 118c161
+  added a second slew pass with multi-load splits and macro output buffers,
+  and sorted the fence members before legalization, which made placement
+  repeat (the CI run and run r14 placed every instance alike).
+- Commit b12f32c moves each macro's `clk0` leaf buffer beside its pin
+  instead of adding a buffer there, because the added buffer took bank 2's
+  port 0 clock to 506 ps from the register mean in run r13 (bound 500). On
+  run r13's database it passed electrical, clocks and the own clock check
+  (offsets -171 to +364 ps). A clean run of it (r15) had not finished at
+  this commit.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), which the locked `die_area_um2` goal checks.
 
-### Revision A against the targets (run r13)
+### Revision A against the targets (run r14)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,20 +65,20 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | standard cells | about 36,000 (estimate) | 40,500 after synthesis at `THRESHOLD_REFRESH` = 8, 12.5% over | sign-off `size` |
 | macros | ten 512 x 32 SRAMs | ten, 2,845,385 um2 | sign-off `goals` |
 | die area | 6,830,000 to 6,850,000 um2 | 6,839,543 um2 | sign-off `goals` |
-| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.199 ns (estimate) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.132 ns (ff) | sign-off `slack` |
-| port skew | within the sign-off bound | 0.252 ns at ss, met at every corner | sign-off `clocks` |
-| clock-pin slew at tt | 150 ps | 125 ps, none of 6,282 register pins over | sign-off `clocks` |
-| clock-pin slew at tt, macros included | 150 ps | run r12: none of 6,322 pins over, worst 135 ps at bank 0's `clk0` (platform extraction); run r13: none over, worst 136 ps, but bank 2 506 ps from the register mean at ss against 500 ps (fails) | scripts/check_clocks.tcl |
-| slew and capacitance | Liberty and SDC limits | 5 pins over 0.5 ns at ss (worst 0.73 ns), 1 pin over capacitance (38.3 fF against 27.56 fF) | sign-off `electrical` (fails) |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.410 ns (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.131 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.216 ns at ss, met at every corner | sign-off `clocks` |
+| clock-pin slew at tt | 150 ps | none of 6,282 register pins over | sign-off `clocks` |
+| clock-pin slew at tt, macros included | 150 ps | none of 6,322 pins over, worst 135 ps at bank 0's `clk0` (platform extraction); macro ports -266 to +420 ps of the register mean at ss (bound 500) | scripts/check_clocks.tcl |
+| slew and capacitance | Liberty and SDC limits | none over; worst 0.450 ns at ss and 22.7 fF on a `dout1` pin | sign-off `electrical` |
 | outline | 2:1, 48% starting utilization | die 1.993:1, 47.9% at the floorplan, 50.0% routed | scripts/check_outline.tcl |
-| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.5 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
+| static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.6 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
 | pins | none on the south edge | none | scripts/check_pin_edges.tcl |
 | signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
 | scan | full scan, eight chains | 6,282 flops in 8 chains, all shift on the final netlist | scripts/scan_shift.py |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone) | sign-off `mutants` |
-| power | | 88.5 mW (estimate) | sign-off `power` |
+| power | | 88.6 mW (estimate) | sign-off `power` |
 
 ### Revision B against the targets (run r13's database)
 
@@ -100,10 +99,8 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause and next step |
 |---|---|---|
-| `rdn:electrical` | 5 pins over 0.5 ns at ss, worst 0.73 ns; 1 `dout1` pin at 38.3 fF (r13) | the ECO's slew round skipped two-load nets, and the router took a `dout1` net 270 um round to a buffer 35 um away; commit 118c161 splits multi-load nets, buffers macro outputs and runs the round twice (passes on r13's database), not yet run on a clean checkout |
-| `rdn:record` | `excepted_endpoints` 1,654 and 1,682 against 1,674; setup slack 0.066 ns in r12 (r12, r13) | detailed placement differed between clean runs because fence groups listed their cells in different orders; sorted in commit 118c161. The record can pass only once two clean runs of one flow agree |
+| `rdn:record` | `excepted_endpoints` 1,682, 1,654 and 1,640 against 1,674 (r12, r13, r14) | placement now repeats between clean runs, but the count moved after placement for a cause not yet traced; the record can pass once two clean runs of one flow agree and are recorded |
 | `rdn_revb:electrical`, `rdn_revb:record` | as revision A's (r13) | revision B inherits revision A's layout; the ECO's own cells meet every limit |
-| `target-clocks` (own) | bank 2's port 0 clock 506 ps from the register mean at ss, against 500 ps (r13) | the ECO's buffer beside each `clk0` pin; the flow now moves the pin's own leaf buffer beside the pin instead (passes on r13's database, no clean run yet) |
 | mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | hand-off views | built for both revisions from run r13 (runs/handoff_r13.rst) | neither revision is signed off, so the views serve integration trials only |
