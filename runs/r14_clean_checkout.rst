@@ -50,9 +50,16 @@ macro clock pin at 135 ps at tt. The scan shift passed 9 of 9. Its global
 and detailed placement equalled that of the CI run of the same commit
 (98,127 instances alike).
 
+Run r15, a clean checkout of commit b12f32c, which differs from this flow
+only in the post-route ECO, was started at 18:43:32. Its routed database
+held the same 533,878 instances as run r14's, alike in name, master and
+place (wires were not compared). Run r15 was stopped after routing, when
+this record was landed, and run r14's revision B steps were stopped in
+their layout step.
+
 The record failed on ``excepted_endpoints`` alone (1,640). Four runs have
 now given four counts (1,674, 1,682, 1,654, 1,640), so the record cannot
 pass until the count repeats between two clean runs of one flow and is
-recorded from one of them. Why it moves after placement repeats was not
-traced. Revision B's steps of this run were still running when this record
-was written.
+recorded from one of them. Since placement and routing now repeat, the
+count probably moves in the post-route ECO or in sign-off's own reading of
+the layout; that was not traced.

@@ -38,8 +38,8 @@ on the SRAMs' typical-only model and are estimates.
   against 1,678). Frozen, the cell goals, equiv, rtl, slack
   (+0.199/+0.132 ns), DRC, LVS and antenna pass. The ECO added 43 cells,
   moved none and removed 26 crossbar gates, all inside the macro channels,
-  and its netlist shifts through every chain. Revision B of run r14 was
-  still running at this commit.
+  and its netlist shifts through every chain. Run r14's revision B steps
+  were stopped in their layout step when this commit was landed.
 - Runs r12 and r13 failed `electrical` too (one `dout1` pin each at 49.6
   and 38.3 fF, and five slow pins on two-load nets in r13). Commit 118c161
   added a second slew pass with multi-load splits and macro output buffers,
@@ -49,8 +49,9 @@ on the SRAMs' typical-only model and are estimates.
   instead of adding a buffer there, because the added buffer took bank 2's
   port 0 clock to 506 ps from the register mean in run r13 (bound 500). On
   run r13's database it passed electrical, clocks and the own clock check
-  (offsets -171 to +364 ps). A clean run of it (r15) had not finished at
-  this commit.
+  (offsets -171 to +364 ps). A clean run of it (r15) routed the same
+  533,878 instances as run r14 and was stopped there when this commit was
+  landed.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
