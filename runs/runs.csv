@@ -13,3 +13,5 @@ r11,50cc1a9,eco trial,0.375,0,0.175,0,,483115,r11_eco_slew_round.rst
 r12,50cc1a9,make signoff,0.066,0,0.128,0,0,483957,r12_r13_clean_checkout_runs.rst
 r13,e22bb21,make signoff,0.199,0,0.132,0,0,484373,r12_r13_clean_checkout_runs.rst
 r14,118c161,make signoff,0.410,0,0.131,0,0,484584,r14_clean_checkout.rst
+r16,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
+r17,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
