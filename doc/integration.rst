@@ -63,8 +63,8 @@ The power grid is on met4 and met5 and is joined from the top level on met5.
 The floorplan document gives the outline, pin order and macro placement.
 
 The clock tree inside the block is balanced, so every register and macro
-sees ``clk`` at a mean of 5.78 ns after the pin at ss 1.60 V 100 C, 3.20 ns
-at tt and 2.12 ns at ff (run r13), and ``axil_clk`` 20 to 55 ps before it. The
+sees ``clk`` at a mean of 5.74 ns after the pin at ss 1.60 V 100 C, 3.17 ns
+at tt and 2.10 ns at ff (runs r16 to r18), and ``axil_clk`` up to 42 ps before it. The
 port budgets count from that mean arrival, so the chip's clock tree should
 reach ``clk`` early by the same amount, or the top-level timing must read
 the block's timing model, which includes it. ``axil_clk_en`` is timed at

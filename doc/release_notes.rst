@@ -9,10 +9,13 @@ a functional ECO on the routed revision A database, so both have the same
 outline, pins, macros, clock tree and power grid. The car maker's
 image-quality approval decides which one ships.
 
-Neither revision is signed off. Revision A's figures below come from run
-r14, one ``make signoff`` on a fresh clone of commit 118c161, and revision
-B's from run r13, the same kind of run on commit e22bb21. The open items and
-their causes are listed at the end.
+Both revisions are signed off. The figures below come from run r18, one
+``make signoff`` on a fresh clone of commit e85a7c6 that rebuilt both
+revisions to GDS, the ECO included, and gave ``SIGNOFF PASS rdn`` and
+``SIGNOFF PASS rdn_revb``. The hand-off views come from run r17, a clean
+run of commit 77939c5 whose databases are byte for byte those of run r18
+(runs/r16_r17_repeat_runs.rst). ``signoff run --release`` does not pass
+(see open items).
 
 Deliverables
 ------------
@@ -41,14 +44,14 @@ interface, the integration notes, the floorplan note and the design review.
 Figures
 -------
 
-Revision A, from run r14:
+Revision A, from run r18:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
 ==================================  ==============================  ===========================
 throughput                          one pixel per clock             100%
 latency beyond six lines            at most 45 clocks, fixed        39 clocks, constant
-setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.410 ns (estimate)
+setup, ss 1.60 V 100 C, 5% OCV      no violation                    +0.412 ns (estimate)
 hold, every corner and mode         no violation                    +0.131 ns
 clock-pin slew at tt                150 ps                          none over, macros included
 slew and capacitance                Liberty and SDC limits          none over
@@ -61,7 +64,7 @@ equivalence, RTL comparison         pass                            pass
 scan                                eight chains                    6,282 flops, all shift
 ==================================  ==============================  ===========================
 
-Revision B, from the ECO on run r13's database:
+Revision B, the ECO on run r18's revision A database:
 
 ==================================  ==============================  ===========================
 target                              specification                   measured
@@ -70,10 +73,10 @@ cells added                         at most 150                     43
 cells moved                         at most 300                     0
 cells outside the crossbar          none                            none
 cells in the macro channels         all                             all
+nets rerouted                       (none)                          73
 equivalence with its netlist        pass                            pass
-setup and hold                      no violation                    +0.199 ns, +0.132 ns
-slew and capacitance                Liberty and SDC limits          revision A's misses only
-                                                                    (open)
+setup and hold                      no violation                    +0.402 ns, +0.131 ns
+slew and capacitance                Liberty and SDC limits          none over
 DRC, LVS, antenna                   clean                           clean
 bench, with ``edges_b``             every run passes                12 of 12
 ==================================  ==============================  ===========================
@@ -81,19 +84,17 @@ bench, with ``edges_b``             every run passes                12 of 12
 Open items
 ----------
 
-Every open item stands in ``signoff/pending`` with its figure, and the
-README gives its cause and next step. In short:
-
-- ``record``, both revisions: the count of excepted endpoints differed
-  between four clean runs (1,674, 1,682, 1,654, 1,640). Placement now
-  repeats between clean runs, but the count still moved after it, for a
-  cause not yet traced.
-- ``electrical``, revision B: revision A's misses of run r13, whose flow
-  run r14 has since mended for revision A.
-- Mutant 11 survives, because its only route to a port is a drain whose
-  value the specification leaves open (design review S6).
-- Metal fill is left to chip assembly.
-- The hand-off views of both revisions come from run r13 (runs/handoff_r13.rst),
-  whose layouts are not signed off.
-
-``signoff run --release`` was not run, because neither level passes.
+- ``signoff run --release`` fails at both levels on ``mutants`` alone.
+  At a release the white-box testbench does not count, and the main
+  testbench by itself catches 24 of 30 mutants (bar 26). None of the six
+  survivors showed a difference at any port in simulation. Survivors 5, 16 and 20 hold a clock gate open, whose
+  registers keep their values through the extra edges. Survivor 11 clears
+  a capture bit one clock after the word has been taken. Survivors 21 and
+  27 add bank reads whose data no output uses. Port-by-port logs of each
+  mutant and the design matched over six testbench runs and a stress case,
+  and sign-off's own proof left them undecided, also with ``patience`` set
+  to 10. A port-level test cannot tell these mutants apart, so the release
+  bar stays unmet. The release runs used run r17's databases.
+- Mutant 11 survives the white-box testbench too, for the reason above.
+- Metal fill is left to chip assembly, because the platform streams fill
+  to the wrong layers.
