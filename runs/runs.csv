@@ -15,3 +15,4 @@ r13,e22bb21,make signoff,0.199,0,0.132,0,0,484373,r12_r13_clean_checkout_runs.rs
 r14,118c161,make signoff,0.410,0,0.131,0,0,484584,r14_clean_checkout.rst
 r16,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
 r17,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
+r18,e85a7c6,make signoff,0.412,0,0.131,0,0,484331,r18_clean_checkout.rst

@@ -15,49 +15,40 @@ ECO on the routed revision A, mirrors about the edge.
 
 ## Status
 
-The design is **not signed off**, at either revision. Revision A's figures
-come from run r14 (runs/r14_clean_checkout.rst): one `make signoff` on a
-fresh clone of commit 118c161 with `build/` on an empty folder, which
-rebuilt revision A to GDS in 80 minutes. Revision B's come from run r13
-(runs/r12_r13_clean_checkout_runs.rst), the same kind of run on commit
-e22bb21. Figures on paths through the SRAMs, the power and the IR drop rest
-on the SRAMs' typical-only model and are estimates.
+Both revisions are **signed off** by run r18 (runs/r18_clean_checkout.rst):
+one `make signoff` on a fresh clone of commit e85a7c6 with `build/` on an
+empty folder gave `SIGNOFF PASS rdn` and `SIGNOFF PASS rdn_revb`, and every
+own check of both revisions passed. It rebuilt revision A to GDS in
+88 minutes and revision B by the scripted ECO. Figures on paths through
+the SRAMs, the power and the IR drop rest on the SRAMs' typical-only model
+and are estimates.
 
-- Revision A, run r14: `SIGNOFF FAIL rdn`: 29 passed; failed `record`
-  alone (`excepted_endpoints` 1,640 against the recorded 1,674). Setup
-  +0.410 ns, hold +0.131 ns, electrical (worst 0.450 ns, 22.7 fF), clocks,
-  DRC, LVS, antenna, equiv, rtl, gatesim, mutants, crossings, power and IR
-  pass, and so does every own check (scan shift 9 of 9; macro clock ports
-  -266 to +420 ps of the register mean at ss, worst macro clock pin 135 ps
-  at tt). Four clean runs have given four counts of excepted endpoints
-  (1,674, 1,682, 1,654, 1,640), so the record can pass only once the count
-  repeats between two clean runs of one flow.
-- Revision B, the ECO of commit e22bb21 on run r13's database: `SIGNOFF
-  FAIL rdn_revb`: 29 passed; failed `electrical` (revision A's own misses
-  of run r13, the same pins) and `record` (`excepted_endpoints` 1,654
-  against 1,678). Frozen, the cell goals, equiv, rtl, slack
-  (+0.199/+0.132 ns), DRC, LVS and antenna pass. The ECO added 43 cells,
-  moved none and removed 26 crossbar gates, all inside the macro channels,
-  and its netlist shifts through every chain. Run r14's revision B steps
-  were stopped in their layout step when this commit was landed.
-- Runs r12 and r13 failed `electrical` too (one `dout1` pin each at 49.6
-  and 38.3 fF, and five slow pins on two-load nets in r13). Commit 118c161
-  added a second slew pass with multi-load splits and macro output buffers,
-  and sorted the fence members before legalization, which made placement
-  repeat (the CI run and run r14 placed every instance alike).
-- Commit b12f32c moves each macro's `clk0` leaf buffer beside its pin
-  instead of adding a buffer there, because the added buffer took bank 2's
-  port 0 clock to 506 ps from the register mean in run r13 (bound 500). On
-  run r13's database it passed electrical, clocks and the own clock check
-  (offsets -171 to +364 ps). A clean run of it (r15) routed the same
-  533,878 instances as run r14 and was stopped there when this commit was
-  landed.
+- Revision A: `SIGNOFF PASS rdn`, 30 passed. Setup +0.412 ns at ss, hold
+  +0.131 ns at ff, no slew, capacitance or fanout miss (worst 0.450 ns and
+  22.7 fF), DRC and LVS clean, mutants 29 of 30 (control 20 of 20). Scan
+  shift 9 of 9; macro clock ports -131 to +224 ps of the register mean at
+  ss (bound 500), worst macro clock pin 136 ps at tt.
+- Revision B, the ECO of commit e22bb21 on run r18's revision A database:
+  `SIGNOFF PASS rdn_revb`, 31 passed, frozen and the cell goals included.
+  The ECO added 43 cells, moved none and removed 26 crossbar gates, all
+  inside the ECO region and the macro channels, and rerouted 73 nets. Setup
+  +0.402 ns, hold +0.131 ns. Its netlist shifts through every chain.
+- The flow repeats exactly. Two clean runs of commit 77939c5 (r16 and r17,
+  runs/r16_r17_repeat_runs.rst) built byte-identical databases from
+  placement to both final layouts, and run r18 built the same ones again.
+  The record was renewed from run r17.
+- `signoff run --release` fails at both levels on `mutants` alone: the main
+  testbench by itself catches 24 of 30 (bar 26), because the white-box
+  bench does not count at a release. None of the six survivors showed a
+  port difference in simulation (runs/release_r17.rst, on run r17's
+  databases), so release 1.0 is delivered signed off but without a passing
+  release run.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
 is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), which the locked `die_area_um2` goal checks.
 
-### Revision A against the targets (run r14)
+### Revision A against the targets (run r18)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,22 +57,22 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | standard cells | about 36,000 (estimate) | 40,500 after synthesis at `THRESHOLD_REFRESH` = 8, 12.5% over | sign-off `size` |
 | macros | ten 512 x 32 SRAMs | ten, 2,845,385 um2 | sign-off `goals` |
 | die area | 6,830,000 to 6,850,000 um2 | 6,839,543 um2 | sign-off `goals` |
-| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.410 ns (estimate) | sign-off `slack` |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.412 ns (estimate) | sign-off `slack` |
 | hold, every corner and mode | no violation | +0.131 ns (ff) | sign-off `slack` |
-| port skew | within the sign-off bound | 0.216 ns at ss, met at every corner | sign-off `clocks` |
+| port skew | within the sign-off bound | 0.215 ns at ss, met at every corner | sign-off `clocks` |
 | clock-pin slew at tt | 150 ps | none of 6,282 register pins over | sign-off `clocks` |
-| clock-pin slew at tt, macros included | 150 ps | none of 6,322 pins over, worst 135 ps at bank 0's `clk0` (platform extraction); macro ports -266 to +420 ps of the register mean at ss (bound 500) | scripts/check_clocks.tcl |
+| clock-pin slew at tt, macros included | 150 ps | none of 6,322 pins over, worst 136 ps at bank 0's `clk0` (platform extraction); macro ports -131 to +224 ps of the register mean at ss (bound 500) | scripts/check_clocks.tcl |
 | slew and capacitance | Liberty and SDC limits | none over; worst 0.450 ns at ss and 22.7 fF on a `dout1` pin | sign-off `electrical` |
-| outline | 2:1, 48% starting utilization | die 1.993:1, 47.9% at the floorplan, 50.0% routed | scripts/check_outline.tcl |
+| outline | 2:1, 48% starting utilization | die 1.993:1, 47.9% at the floorplan, 50.1% routed | scripts/check_outline.tcl |
 | static IR drop | 3% per rail | VDD 0.345 mV (0.019%), VSS 0.233 mV (0.013%) at the workload's 88.6 mW, about 49 mA a rail at 1.8 V (estimate) | sign-off `ir` |
 | pins | none on the south edge | none | scripts/check_pin_edges.tcl |
 | signal layers | met1 to met4 | met1 to met4 | sign-off `routing` |
 | scan | full scan, eight chains | 6,282 flops in 8 chains, all shift on the final netlist | scripts/scan_shift.py |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone) | sign-off `mutants` |
+| mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone, as at a release) | sign-off `mutants` |
 | power | | 88.6 mW (estimate) | sign-off `power` |
 
-### Revision B against the targets (run r13's database)
+### Revision B against the targets (run r18)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -90,22 +81,22 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | cells outside the crossbar changed | none | none (26 crossbar gates removed) | sign-off `frozen` |
 | cells in the macro channels | all | all | scripts/check_eco_cells.py |
 | equivalence with revision B's netlist | proved | proved | sign-off `equiv` |
-| setup, ss / hold, ff | no violation | +0.199 ns / +0.132 ns | sign-off `slack` |
-| slew and capacitance | Liberty and SDC limits | revision A's 5 slew and 1 capacitance misses, none on the ECO's cells | sign-off `electrical` (fails) |
+| setup, ss / hold, ff | no violation | +0.402 ns / +0.131 ns | sign-off `slack` |
+| slew and capacitance | Liberty and SDC limits | none over | sign-off `electrical` |
 | DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | scan | every chain shifts | 9 passed, 0 failed | scripts/scan_shift.py |
 | bench on revision B | every run passes | 12 of 12, with `edges_b` and the workload against the model's revision B | `make revb-bench` |
 
 ### Open items
 
-| item | figure (run) | cause and next step |
+| item | figure (run) | cause |
 |---|---|---|
-| `rdn:record` | `excepted_endpoints` 1,682, 1,654 and 1,640 against 1,674 (r12, r13, r14) | placement now repeats between clean runs, but the count moved after placement for a cause not yet traced; the record can pass once two clean runs of one flow agree and are recorded |
-| `rdn_revb:electrical`, `rdn_revb:record` | as revision A's (r13) | revision B inherits revision A's layout; the ECO's own cells meet every limit |
-| mutant 11 | survives | only reachable through a drain whose value the specification leaves open (design review S6) |
+| release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (run r17's databases; 23 of 30 for revision A, where one proof did not finish on a loaded machine) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
+| mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| hand-off views | built for both revisions from run r13 (runs/handoff_r13.rst) | neither revision is signed off, so the views serve integration trials only |
-| release | not run | `signoff run --release` needs SIGNOFF PASS at both levels |
+
+Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
+whose databases equal run r18's.
 
 ## Tools
 
