@@ -86,15 +86,17 @@ Open items
 
 - ``signoff run --release`` fails at both levels on ``mutants`` alone.
   At a release the white-box testbench does not count, and the main
-  testbench by itself catches 24 of 30 mutants (bar 26). None of the six
-  survivors showed a difference at any port in simulation. Survivors 5, 16 and 20 hold a clock gate open, whose
-  registers keep their values through the extra edges. Survivor 11 clears
-  a capture bit one clock after the word has been taken. Survivors 21 and
-  27 add bank reads whose data no output uses. Port-by-port logs of each
-  mutant and the design matched over six testbench runs and a stress case,
-  and sign-off's own proof left them undecided, also with ``patience`` set
-  to 10. A port-level test cannot tell these mutants apart, so the release
-  bar stays unmet. The release runs used run r17's databases.
+  testbench by itself catches 24 of 30 mutants (bar 26). Survivors 5, 16
+  and 20 hold a clock gate open, whose registers keep their values through
+  the extra edges. Survivor 11 clears a capture bit one clock after the
+  word has been taken. Survivors 21 and 27 add bank reads whose data no
+  output uses. Port-by-port logs of each mutant and the design matched
+  over six testbench runs and a stress case, and sign-off's own proof left
+  them undecided, also with ``patience`` set to 10. No port-level test
+  found so far tells these mutants apart, so the release bar stays unmet.
+  The release runs used run r17's and run r18's databases with the same
+  result. Revision A's gave 23 of 30, because the proof of mutant 12
+  stayed undecided in them (runs/release_r17.rst).
 - Mutant 11 survives the white-box testbench too, for the reason above.
 - Metal fill is left to chip assembly, because the platform streams fill
   to the wrong layers.

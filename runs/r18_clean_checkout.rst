@@ -47,6 +47,6 @@ pin 136 ps at tt), and the scan shift (9 of 9) on both revisions'
 netlists. Revision B's channel check found its 43 added cells inside the
 ECO region and the macro channels, none moved and 26 removed.
 
-``signoff run --release`` was not repeated on this run's databases. It was
-run on run r17's, which are the same (runs/release_r17.rst), and fails
-``mutants`` at both levels.
+``signoff run --release`` was run on this run's databases after it ended,
+as on run r17's (runs/release_r17.rst), and fails ``mutants`` at both
+levels.

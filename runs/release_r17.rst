@@ -15,10 +15,13 @@ every check and counts only the main testbench of the design file towards
   SIGNOFF FAIL rdn_revb (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
   fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
 
-Every other check passed at both levels, the record included. Revision A's
-run gave one survivor more than revision B's, mutant 12 (a stuck bit of a
-shrinkage sum), whose equivalence proof finished in every run on a quiet
-machine but not in this one, which shared the cores with a flow run.
+Every other check passed at both levels, the record included. The same two
+runs on run r18's databases, started after run r18 ended, gave the same
+verdicts and counts. Revision A's release runs gave one survivor more than
+revision B's, mutant 12 (a stuck bit of a shrinkage sum). Its equivalence
+proof finished in revision B's release runs, in a release run on run r14's
+databases and in runs of the mutants check alone, but stayed undecided in
+both of revision A's release runs here, for a cause not traced.
 
 ========  ===================================================  ===============
 mutant    change                                               port effect

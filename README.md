@@ -91,7 +91,7 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
-| release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (run r17's databases; 23 of 30 for revision A, where one proof did not finish on a loaded machine) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
+| release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 
