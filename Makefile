@@ -5,7 +5,29 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 ROOT := $(CURDIR)
-BUILD ?= $(ROOT)/build/rdn
+
+# Level
+# rdn is release 1.0's outline. A derivative outline has a settings file in
+# flow/levels/ of plain "export NAME = value" lines, which reach the flow's
+# Tcl through the environment and the ORFS stages through its command line.
+# rdn has none, so its stages and their hashes are those of release 1.0.
+LEVEL ?= rdn
+LEVELS := rdn rdn_compact
+LEVEL_SETTINGS := $(wildcard $(ROOT)/flow/levels/$(LEVEL).mk)
+ifneq ($(LEVEL),rdn)
+ifeq ($(LEVEL_SETTINGS),)
+$(error no settings file flow/levels/$(LEVEL).mk for level $(LEVEL))
+endif
+include $(LEVEL_SETTINGS)
+endif
+LEVEL_NAMES := $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' $(LEVEL_SETTINGS)))
+LEVEL_ARGS = $(foreach name,$(LEVEL_NAMES),$(name)="$($(name))")
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+REVB_CONFIG := signoff/$(LEVEL)_revb.toml
+REVB_FOLDER := $(if $(filter rdn,$(LEVEL)),revb,$(LEVEL)_revb)
+
+BUILD ?= $(ROOT)/build/$(LEVEL)
+RDN_ECO_START ?= $(BUILD)/final.odb
 STAMPS := $(BUILD)/stamps
 export RDN_ROOT := $(ROOT)
 export RDN_BUILD = $(BUILD)
@@ -18,7 +40,7 @@ FLOW_CONFIG := $(ROOT)/flow/config.mk
 # Outline fixed at RTL freeze: the core that the synthesized area gave at 48%
 # utilization and 2:1 (doc/floorplan.rst)
 RDN_CORE_UM ?= 3681.38 1841.44
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)$(if $(LEVEL_ARGS), $(LEVEL_ARGS))
 RESULTS := $(BUILD)/orfs/results/sky130hd/rdn/base
 OPENROAD := openroad -exit -no_init -threads 8
 
@@ -32,7 +54,7 @@ include scripts/targets.mk
 include eco/revb.mk
 include eco/layout.mk
 
-.PHONY: all views synth floorplan place cts route eco final handoff signoff check-floorplan early ci clean FORCE
+.PHONY: all views synth floorplan place cts route eco final handoff handoff-level signoff check-floorplan early ci clean FORCE
 
 all: place
 
@@ -50,6 +72,12 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A level's own hook scripts join the hash of the stage that runs them, and
+# its settings file that of the floorplan.
+PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
+CTS_HOOKS := POST_CTS_TCL
+level_hooks = $(foreach name,$(1),$(if $(filter $(name),$(LEVEL_NAMES)),$($(name))))
+
 $(STAMPS)/views.hash: FORCE
 	$(call hash_inputs,$(KIT_MACRO)/lef/$(MACRO).lef $(KIT_MACRO)/lib/$(MACRO)_TT_1p8V_25C.lib,$(VIEW_EDITS))
 
@@ -57,7 +85,7 @@ $(STAMPS)/synth.hash: $(STAMPS)/views.hash FORCE
 	$(call hash_inputs,$< $(RTL_FILES) $(FLOW_CONFIG) $(ROOT)/flow/synth.mk $(FLOW_SDC),$(RTL_FILES))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,floorplan.mk settings.tcl outline.tcl setup.tcl pins.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl),$(RDN_CORE_UM))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,floorplan.mk settings.tcl outline.tcl setup.tcl pins.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl) $(LEVEL_SETTINGS),$(RDN_CORE_UM))
 
 # Global placement gave cells up to 26 um apart in two runs of the same
 # database at eight threads, and the same result at one, in three folders,
@@ -68,19 +96,19 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 PLACE_THREADS := 1
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,place.mk fences.tcl stitch.tcl place.tcl),threads $(PLACE_THREADS))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,place.mk fences.tcl stitch.tcl place.tcl) $(call level_hooks,$(PLACE_HOOKS)),threads $(PLACE_THREADS))
 
 $(STAMPS)/checks.hash: $(STAMPS)/place.hash FORCE
 	$(call hash_inputs,$< $(ROOT)/flow/checks.tcl $(MODE_SDC))
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,cts.mk cts.tcl pre_cts.tcl bank_gates.tcl balance.tcl place.tcl))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,cts.mk cts.tcl pre_cts.tcl bank_gates.tcl balance.tcl place.tcl) $(call level_hooks,$(CTS_HOOKS)))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/signoff/rdn.toml)
+	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/$(SIGNOFF_CONFIG))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call hash_inputs,$<)
@@ -160,23 +188,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # parasitics, one corner a round. It starts from the routed copy each time,
 # so that it can run again without routing again.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	signoff run signoff/rdn.toml -D layout=$(BUILD)/routed --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/routed --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=setup RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/routed.odb RDN_ECO_OUT=$(BUILD)/eco_setup1.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup1
-	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_setup1 --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_setup1 --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=setup RDN_ECO_PASS=2 RDN_ECO_IN=$(BUILD)/eco_setup1.odb RDN_ECO_OUT=$(BUILD)/eco_setup.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_setup2
-	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_setup --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_setup --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=slew RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_setup.odb RDN_ECO_OUT=$(BUILD)/eco_slew1.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew1
-	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_slew1 --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_slew1 --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=slew RDN_ECO_PASS=2 RDN_ECO_IN=$(BUILD)/eco_slew1.odb RDN_ECO_OUT=$(BUILD)/eco_slew.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew2
-	signoff run signoff/rdn.toml -D layout=$(BUILD)/eco_slew --only parasitics --out $(BUILD)/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_slew --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_slew.odb RDN_ECO_OUT=$(RESULTS)/5_route.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
@@ -226,19 +254,24 @@ endef
 
 VIEWS := $(BUILD)/views/handoff
 $(STAMPS)/handoff.done: $(STAMPS)/final.done $(ROOT)/flow/handoff.tcl
-	$(call handoff_views,signoff/rdn.toml,$(BUILD),$(VIEWS))
+	$(call handoff_views,$(SIGNOFF_CONFIG),$(BUILD),$(VIEWS))
 	touch $@
 
-handoff: $(STAMPS)/handoff.done revb-handoff
+handoff-level: $(STAMPS)/handoff.done revb-handoff
+
+# Both outlines, one after the other
+handoff:
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
 
 .PHONY: revb-handoff
 revb-handoff: revb-layout $(ROOT)/flow/handoff.tcl
-	$(call handoff_views,signoff/rdn_revb.toml,$(REVB_LAYOUT),$(REVB_LAYOUT)/views/handoff)
+	$(call handoff_views,$(REVB_CONFIG),$(REVB_LAYOUT),$(REVB_LAYOUT)/views/handoff)
 
 # Layout picture for runs/, the cells coloured by unit
+PICTURE := $(ROOT)/runs/$(if $(filter rdn,$(LEVEL)),layout,layout_$(patsubst rdn_%,%,$(LEVEL))).png
 .PHONY: picture
 picture: $(STAMPS)/final.done
-	klayout -zz -r $(ROOT)/scripts/unit_picture.py -rd odb=$(BUILD)/final.odb -rd picture=$(ROOT)/runs/layout.png
+	klayout -zz -r $(ROOT)/scripts/unit_picture.py -rd odb=$(BUILD)/final.odb -rd picture=$(PICTURE)
 
 # Scan shift through every chain of a netlist
 SCAN_SHIFT := python3 $(ROOT)/scripts/scan_shift.py
@@ -260,19 +293,38 @@ REVB_STEPS := revb-layout revb-signoff-run revb-eco-cells revb-scan-shift
 .PHONY: revb-signoff-run revb-scan-shift
 
 revb-signoff-run: revb-layout
-	signoff run signoff/rdn_revb.toml
+	signoff run $(REVB_CONFIG)
 
 revb-scan-shift: revb-layout
 	$(SCAN_SHIFT) $(REVB_LAYOUT)/final.v --work $(REVB_LAYOUT)/scan_shift | tee $(REVB_LAYOUT)/scan_shift.log
 
 # Sign-off
-# The whole run from the routed database: the sign-off command in every mode
-# and corner, then the project's own checks. Each step runs whatever the one
-# before gave, and the target fails if any step failed.
+# Each outline's whole run, in a make of its own: the flow to the final
+# database, the sign-off command in every mode and corner, the project's own
+# checks and revision B. Each step runs whatever the one before gave, and a
+# level fails if any of its steps failed. The outlines run side by side, so
+# the bench that both use is built first, and each keeps its output in
+# build/signoff_LEVEL.log.
 SIGNOFF_STEPS := signoff-run $(OWN_CHECKS) $(REVB_STEPS)
-.PHONY: signoff-run $(OWN_CHECKS)
+.PHONY: signoff-level signoff-run $(OWN_CHECKS)
 
-signoff: final
+signoff:
+	mkdir -p $(ROOT)/build
+	$(MAKE) --no-print-directory $(BENCH_DIR)/obj/bench
+	@failed=0; pids=""; \
+	for level in $(LEVELS); do \
+	  { $(MAKE) --no-print-directory LEVEL=$$level signoff-level 2>&1 | tee $(ROOT)/build/signoff_$$level.log \
+	    | sed -u "s/^/$$level: /"; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(LEVELS); do \
+	  echo "=== $$level"; grep -E '^(=== |SIGNOFF |[0-9]+ of )' $(ROOT)/build/signoff_$$level.log; \
+	done; \
+	echo "$$failed of $(words $(LEVELS)) outlines failed"; \
+	test $$failed -eq 0
+
+signoff-level: final
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -282,7 +334,7 @@ signoff: final
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/rdn.toml
+	signoff run $(SIGNOFF_CONFIG)
 
 # Checks
 check-floorplan: place
@@ -311,7 +363,7 @@ ci-model: model-check
 ci-xprop: xprop
 
 ci-signoff:
-	signoff run signoff/rdn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-revb: revb-edges
 
@@ -319,7 +371,7 @@ ci-place: place
 
 ci-early:
 	test -f $(BUILD)/placed.odb
-	signoff run signoff/rdn.toml --early $(BUILD)/placed.odb --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb --out $(BUILD)/signoff-early
 
 ci-floorplan:
 	RDN_PLACED_ODB=$(BUILD)/placed.odb $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl

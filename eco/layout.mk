@@ -4,7 +4,7 @@ ifeq ($(strip $(REVB_SRC)),)
 $(error eco/layout.mk needs eco/revb.mk, which makes the patched sources)
 endif
 
-REVB_LAYOUT := $(abspath $(BUILD)/..)/revb
+REVB_LAYOUT := $(abspath $(BUILD)/..)/$(REVB_FOLDER)
 REVB_RESULTS := $(REVB_LAYOUT)/orfs/results/sky130hd/rdn/base
 REVB_RTL = $(addprefix $(REVB_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REVB_SRC)/design.json"))["files"]))'))
 
@@ -17,13 +17,13 @@ revb-synth: revb-src
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(REVB_LAYOUT) RTL_FILES="$(REVB_RTL)" synth
 
 # ECO on the routed revision A database
-$(STAMPS)/revb_eco.hash: $(BUILD)/final.odb revb-synth FORCE
-	$(call hash_inputs,$(BUILD)/final.odb $(REVB_LAYOUT)/synth.v $(REVB_RESULTS)/1_synth.odb \
+$(STAMPS)/revb_eco.hash: $(RDN_ECO_START) revb-synth FORCE
+	$(call hash_inputs,$(RDN_ECO_START) $(REVB_LAYOUT)/synth.v $(REVB_RESULTS)/1_synth.odb \
 	  $(addprefix $(ROOT)/flow/,eco_revb.tcl eco_antenna.tcl eco_common.tcl settings.tcl route.tcl route.mk constraints/rdn_flow.sdc constraints/rdn_func.sdc))
 
 $(STAMPS)/revb_eco.done: $(STAMPS)/revb_eco.hash
 	rm -rf $(REVB_LAYOUT)/eco
-	RDN_ECO_START=$(BUILD)/final.odb RDN_ECO_NETLIST=$(REVB_RESULTS)/1_synth.odb \
+	RDN_ECO_START=$(RDN_ECO_START) RDN_ECO_NETLIST=$(REVB_RESULTS)/1_synth.odb \
 	  RDN_VIEWS=$(REVB_LAYOUT)/views RDN_ECO_OUT=$(REVB_LAYOUT)/eco \
 	  $(OPENROAD) $(ROOT)/flow/eco_revb.tcl 2>&1 | tee $(REVB_LAYOUT)/eco.log
 	RDN_ECO_OUT=$(REVB_LAYOUT)/eco $(OPENROAD) $(ROOT)/flow/eco_antenna.tcl 2>&1 | tee $(REVB_LAYOUT)/eco_antenna.log
@@ -45,5 +45,5 @@ revb-layout: $(STAMPS)/revb_gds.done
 
 # Cells that the ECO added or moved, held to the macro channels
 revb-eco-cells: $(STAMPS)/revb_eco.done
-	$(PYTHON) $(ROOT)/scripts/check_eco_cells.py $(BUILD)/final.odb $(REVB_LAYOUT)/final.odb \
+	$(PYTHON) $(ROOT)/scripts/check_eco_cells.py $(RDN_ECO_START) $(REVB_LAYOUT)/final.odb \
 	  | tee $(REVB_LAYOUT)/eco_cells.log
