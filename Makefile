@@ -217,6 +217,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	touch $@
 
+# Global route alone, to judge a floorplan before detailed routing
+.PHONY: global-route
+global-route: $(STAMPS)/cts.done
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/global_routed.odb
+
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
@@ -309,6 +316,7 @@ SIGNOFF_STEPS := signoff-run $(OWN_CHECKS) $(REVB_STEPS)
 .PHONY: signoff-level signoff-run $(OWN_CHECKS)
 
 signoff:
+	@test "$(LEVEL)" = rdn || { echo "make signoff builds every level: run it without LEVEL"; exit 1; }
 	mkdir -p $(ROOT)/build
 	$(MAKE) --no-print-directory $(BENCH_DIR)/obj/bench
 	@failed=0; pids=""; \
@@ -344,7 +352,8 @@ early: place
 	$(MAKE) --no-print-directory ci-early
 
 # CI: each step counts once, and a failed step does not stop the others
-CI_STEPS := ci-model ci-xprop ci-signoff ci-revb ci-place ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-xprop ci-signoff ci-revb ci-place ci-early ci-floorplan ci-scan \
+  ci-compact-early ci-compact-floorplan
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -367,7 +376,15 @@ ci-signoff:
 
 ci-revb: revb-edges
 
-ci-place: place
+# Both outlines are placed side by side, the derivative's log kept in its
+# build folder.
+ci-place:
+	mkdir -p $(ROOT)/build/rdn_compact
+	$(MAKE) --no-print-directory LEVEL=rdn_compact place > $(ROOT)/build/rdn_compact/ci_place.log 2>&1 & \
+	compact=$$!; \
+	$(MAKE) --no-print-directory place; status=$$?; \
+	wait $$compact || { tail -n 40 $(ROOT)/build/rdn_compact/ci_place.log; echo "FAIL: rdn_compact placement"; exit 1; }; \
+	exit $$status
 
 ci-early:
 	test -f $(BUILD)/placed.odb
@@ -375,6 +392,12 @@ ci-early:
 
 ci-floorplan:
 	RDN_PLACED_ODB=$(BUILD)/placed.odb $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+
+ci-compact-early:
+	$(MAKE) --no-print-directory LEVEL=rdn_compact ci-early
+
+ci-compact-floorplan:
+	$(MAKE) --no-print-directory LEVEL=rdn_compact ci-floorplan
 
 clean:
 	rm -rf $(BUILD)

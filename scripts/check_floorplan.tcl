@@ -70,7 +70,7 @@ set core_height [um [$core dy]]
 # Outline
 set aspect [expr {$core_width / $core_height}]
 result aspect [expr {abs($aspect - $::env(RDN_ASPECT)) <= 0.05}] \
-  [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+  [format "core %.2f x %.2f um, %.3f:1, target %s:1 within 0.05" $core_width $core_height $aspect $::env(RDN_ASPECT)]
 
 set used 0.0
 foreach inst [$block getInsts] {
@@ -133,6 +133,32 @@ for {set i 1} {$i < [llength $spans]} {incr i} {
 lappend widths [um [expr {[$core xMax] - [lindex $spans end 1]}]]
 set bus_ok [expr {[llength $widths] == 6 && [lindex $widths 2] >= $::env(RDN_BUS_CHANNEL_UM) - 1.0}]
 result "bus channel" $bus_ok "column channels [join [lmap w $widths {format %.2f $w}] {, }] um"
+
+# Outer channels and the band between the rows
+# The rows are snapped to the 6.9 um global-route tile, so each outer
+# channel may be up to half a tile off the setting.
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+set south_bottom [$core yMax]
+set north_top [$core yMin]
+foreach entry $macros {
+  set box [[lindex $entry 1] getBBox]
+  if {[$box yMin] > $middle} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
+  } else {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set outer_south [um [expr {$south_bottom - [$core yMin]}]]
+set outer_north [um [expr {[$core yMax] - $north_top}]]
+set band [um [expr {$north_bottom - $south_top}]]
+set outer_ok [expr {abs($outer_south - $::env(RDN_OUTER_CHANNEL_UM)) <= 3.45 &&
+  abs($outer_north - $::env(RDN_OUTER_CHANNEL_UM)) <= 3.45}]
+result "outer channels" $outer_ok \
+  [format "south %.2f um, north %.2f um, setting %s um, band %.2f um between the rows" \
+    $outer_south $outer_north $::env(RDN_OUTER_CHANNEL_UM) $band]
 
 # Keep-outs: a halo on every macro, no row and no cell inside it
 set halo [expr {round($::env(RDN_MACRO_HALO_UM) * [$block getDbUnitsPerMicron])}]

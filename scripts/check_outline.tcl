@@ -72,11 +72,89 @@ puts [format "cells  %8.0f um2, taps %.0f um2, %d macros %.0f um2" $cell_area $t
 puts [format "utilization %.1f%% in %s, target %s%% at the floorplan" \
   $utilization [file tail $::env(RDN_ODB)] $::env(RDN_UTILIZATION)]
 
-# Judgement
+set misses {}
+
+# Core pinned by the level
+# A database of the other outline, or a level whose settings did not reach
+# this session, shows here first. The outline is snapped to whole sites and
+# rows, so a quarter micron is ample.
+if {[info exists ::env(RDN_CORE_UM)] && $::env(RDN_CORE_UM) ne ""} {
+  lassign $::env(RDN_CORE_UM) pinned_width pinned_height
+  if {![string is double -strict $pinned_width] || ![string is double -strict $pinned_height]} {
+    fail "RDN_CORE_UM is \"$::env(RDN_CORE_UM)\", not a width and a height"
+  }
+  puts [format "core pinned by RDN_CORE_UM at %.2f x %.2f um" $pinned_width $pinned_height]
+  if {abs($core_width - $pinned_width) > 0.25 || abs($core_height - $pinned_height) > 0.25} {
+    lappend misses [format "core %.2f x %.2f um is not the %.2f x %.2f um of RDN_CORE_UM" \
+      $core_width $core_height $pinned_width $pinned_height]
+  }
+} else {
+  puts "note: RDN_CORE_UM is not set, so the core is not compared with it"
+}
+
+# Die area against the level's goal
+# RDN_LIMITS names the level's limits file. Sign-off judges the goal
+# die_area_um2, and this check reads its bounds from there.
+proc goal_bounds {file figure} {
+  if {[catch {open $file} channel]} {
+    fail "cannot read the limits file $file"
+  }
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found {}
+  set section ""
+  set entry {}
+  foreach line [concat $lines {{[end]}}] {
+    set line [string trim [regsub {#[^"]*$} $line ""]]
+    if {[regexp {^\[} $line]} {
+      if {$section eq "goal" && [dict exists $entry figure] && [dict get $entry figure] eq $figure} {
+        lappend found $entry
+      }
+      set section [expr {$line eq {[[goal]]} ? "goal" : ""}]
+      set entry {}
+    } elseif {$section eq "goal" && [regexp {^(figure|min|max)\s*=\s*(.*)$} $line -> key value]} {
+      if {$key eq "figure"} {
+        if {![regexp {^"([^"]*)"$} $value -> value]} {
+          fail "unparsed goal line in $file: $line"
+        }
+      } else {
+        set value [string map {_ {}} $value]
+        if {![string is double -strict $value]} {
+          fail "unparsed goal line in $file: $line"
+        }
+      }
+      dict set entry $key $value
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[llength $found] goals $figure in $file, expected one"
+  }
+  set bounds [lindex $found 0]
+  if {![dict exists $bounds max]} {
+    fail "the goal $figure in $file has no max"
+  }
+  return $bounds
+}
+
+set die_area [expr {$die_width * $die_height}]
+if {[info exists ::env(RDN_LIMITS)] && $::env(RDN_LIMITS) ne ""} {
+  set bounds [goal_bounds $::env(RDN_LIMITS) die_area_um2]
+  set low [expr {[dict exists $bounds min] ? [dict get $bounds min] : 0}]
+  set high [dict get $bounds max]
+  puts [format "die area %.0f um2, goal die_area_um2 %s%.0f um2 in %s" $die_area \
+    [expr {$low > 0 ? [format "%.0f to " $low] : "at most "}] $high [file tail $::env(RDN_LIMITS)]]
+  if {$die_area > $high || $die_area < $low} {
+    lappend misses [format "die area %.0f um2 is outside the goal die_area_um2 (%s%.0f um2)" $die_area \
+      [expr {$low > 0 ? [format "%.0f to " $low] : "at most "}] $high]
+  }
+} else {
+  puts "note: RDN_LIMITS is not set, so the die area is left to sign-off"
+}
+
+# Utilization and aspect
 # Tolerances are those of the floorplan check: 1.5 points of utilization
 # and 0.05 of aspect ratio.
 set target $::env(RDN_UTILIZATION)
-set misses {}
 if {$starting} {
   if {abs($utilization - $target) > 1.5} {
     lappend misses [format "utilization %.1f%% is not within 1.5 of %s%%" $utilization $target]

@@ -8,7 +8,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {RDN_ODB RDN_BUILD RDN_SPEF_DIR RDN_RC_DIR} {
+foreach name {RDN_ODB RDN_BUILD RDN_SPEF_DIR RDN_RC_DIR RDN_RUN} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -167,7 +167,7 @@ close $table
 
 # Fit
 set fit [list python3 $root/scripts/correlate_rc.py --rc-dir $out --spef-dir $::env(RDN_SPEF_DIR) \
-  --database $::env(RDN_ODB)]
+  --database $::env(RDN_ODB) --run $::env(RDN_RUN)]
 if {[catch {exec {*}$fit >@ stdout 2>@ stderr}]} {
   fail "scripts/correlate_rc.py failed"
 }

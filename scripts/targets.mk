@@ -16,12 +16,19 @@ targets:
 	echo "targets: $$failed of $(words $(TARGET_CHECKS)) checks failed"; \
 	test $$failed -eq 0
 
-# Utilization is held to the target at the floorplan and reported at the end
+# Utilization is held to the target at the floorplan and reported at the
+# end. The core is compared with the level's pinned outline and the die area
+# with the level's own goal.
+LIMITS := $(ROOT)/signoff/$(LEVEL).limits.toml
+
 target-outline: $(STAMPS)/final.done
 	mkdir -p $(TARGETS_DIR)
-	RDN_STAGE=floorplan RDN_ODB=$(BUILD)/floorplan.odb $(OPENROAD) $(ROOT)/scripts/check_outline.tcl \
+	RDN_STAGE=floorplan RDN_ODB=$(BUILD)/floorplan.odb RDN_LIMITS=$(LIMITS) RDN_CORE_UM="$(RDN_CORE_UM)" \
+	  $(OPENROAD) $(ROOT)/scripts/check_outline.tcl \
 	  | tee $(TARGETS_DIR)/outline_floorplan.log
-	RDN_ODB=$(BUILD)/final.odb $(OPENROAD) $(ROOT)/scripts/check_outline.tcl | tee $(TARGETS_DIR)/outline_final.log
+	RDN_ODB=$(BUILD)/final.odb RDN_LIMITS=$(LIMITS) RDN_CORE_UM="$(RDN_CORE_UM)" \
+	  $(OPENROAD) $(ROOT)/scripts/check_outline.tcl \
+	  | tee $(TARGETS_DIR)/outline_final.log
 
 target-pins: $(STAMPS)/final.done
 	mkdir -p $(TARGETS_DIR)

@@ -6,8 +6,29 @@ export RDN_CORE_UM = 3681.38 1340.96
 export RDN_UTILIZATION = 65
 export RDN_ASPECT = 2.73
 
-# Channels
-export RDN_OUTER_CHANNEL_UM = 45
+# Channels: one 6.9 um tile from each outer channel to the band
+export RDN_OUTER_CHANNEL_UM = 40
+
+# Placement: a lower target density than release 1.0's 0.50, since the
+# band has room and the clusters at 0.50 overflowed the register file's
+# channel and the read edges at global route
+export PLACE_DENSITY = 0.40
+
+# Placement: logic off the rows along the read edges
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/read_edges.tcl
+export RDN_READ_EDGE_ROWS = 4
+
+# Placement: the unpacker and its gate's enable cone by the west pins
+export PRE_RESIZE_TCL = $(ROOT)/flow/input_region.tcl
+export RDN_INPUT_CELLS = u_unpack/* u_unpack_gate/*
+export RDN_INPUT_GATE = u_unpack_gate/u_cell
+export RDN_INPUT_PORTS = s_axis_*
+export RDN_INPUT_FILL = 0.3
+
+# Clock tree: the macro branches and unit gates off the root tree, the
+# unpacker's gate kept by the pixel pins
+export POST_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
+export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 
 # Revision B
 export RDN_ECO_START = $(ROOT)/build/rdn_compact/final.odb

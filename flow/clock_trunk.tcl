@@ -1,0 +1,501 @@
+# Clock trunk for the line-buffer macros, ahead of release 1.0's tree repair
+
+proc trunk_setting {name default} {
+  set variable RDN_TRUNK_$name
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+set ::trunk_cell [trunk_setting CELL sky130_fd_sc_hd__clkbuf_16]
+set ::trunk_delay_cell [trunk_setting DELAY_CELL sky130_fd_sc_hd__clkbuf_4]
+set ::trunk_margin [trunk_setting MARGIN 0.0]
+set ::trunk_tolerance [trunk_setting TOLERANCE 0.15]
+set rebuilt_gates [trunk_setting REBUILD all]
+set ::leaf_size [trunk_setting LEAF_SIZE 16]
+set ::leaf_box [trunk_setting LEAF_BOX 100.0]
+set ::tap_size [trunk_setting TAP_SIZE 12]
+set ::tap_box [trunk_setting TAP_BOX 500.0]
+set ::branch_size [trunk_setting BRANCH_SIZE 6]
+set ::branch_box [trunk_setting BRANCH_BOX 1200.0]
+set ::bank_reach [trunk_setting BANK_REACH 500.0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc to_dbu {um} {
+  return [expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]
+}
+
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::trunk_cell]
+  if {$master eq "NULL"} {
+    error "no cell $::trunk_cell"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# Sinks below a net through clock buffers, and the buffers on the way
+proc buffered_sinks {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [buffered_sinks [$output getNet]] more_sinks more_buffers
+          lappend sinks {*}$more_sinks
+          lappend buffers {*}$more_buffers
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+# A clock buffer left without loads goes, and so does its input net when
+# that was its only load.
+proc prune_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+    return
+  }
+  set inst [$driver getInst]
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input_net ne "NULL"} {
+    prune_net $input_net
+  }
+}
+
+proc move_pin {iterm net} {
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  if {$old_net ne "NULL"} {
+    prune_net $old_net
+  }
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Clusters of at most size items within a square box, greedy from the west.
+# Each item is a list of an object and its x and y.
+proc clusters {items size box} {
+  set result {}
+  foreach item [lsort -real -index 1 $items] {
+    lassign $item object x y
+    set placed 0
+    for {set index 0} {$index < [llength $result]} {incr index} {
+      lassign [lindex $result $index] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {[llength $members] < $size && $nx1 - $nx0 <= $box && $ny1 - $ny0 <= $box} {
+        lset result $index [list $nx0 $ny0 $nx1 $ny1 [linsert $members end $item]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend result [list $x $y $x $y [list $item]]
+    }
+  }
+  return [lmap cluster $result {lindex $cluster 4}]
+}
+
+proc center {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# One level of buffers, each driving a cluster of the given inputs. Returns
+# the new buffers' input pins as items.
+proc buffer_level {prefix master items size box} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach cluster [clusters $items $size $box] {
+    lassign [center $cluster] x y
+    set name ${prefix}_$index
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm X] connect $net
+    foreach item $cluster {
+      [lindex $item 0] connect $net
+    }
+    lappend inputs [list [$inst findITerm A] $x $y]
+    incr index
+  }
+  return $inputs
+}
+
+proc is_inverter {inst} {
+  return [string match sky130_fd_sc_hd__clkinv_* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Unit trees
+# The tree builder gave the detail and line-buffer registers five levels of
+# buffers below their gates. Each unit's tree is rebuilt with three: leaf
+# clusters within the leaf rule of the balancing, taps over the leaves, and
+# branch buffers at the gate. Clock inverters of falling-edge registers stay
+# with their loads and hang on the taps, beside the leaf buffers.
+proc rebuild_tree {gate prefix} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set registers {}
+  set inverters {}
+  set buffers {}
+  set pending [list $gated]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match trunk_* [$inst getName]]} continue
+      if {[output_net $inst] eq "NULL" && ![$iterm isClocked]} {
+        # a dummy load of the tree builder
+        lappend buffers $inst
+      } elseif {[is_inverter $inst]} {
+        lappend inverters $iterm
+      } elseif {[is_clock_buffer $inst]} {
+        lappend buffers $inst
+        lappend pending [output_net $inst]
+      } elseif {[$iterm isClocked] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      } else {
+        error "unexpected sink [$iterm getName] below [$gate getName]"
+      }
+    }
+  }
+  foreach iterm [concat $registers $inverters] {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne $gated} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set items [lmap iterm $registers {list $iterm {*}[pin_xy $iterm]}]
+  set leaves [buffer_level ${prefix}_leaf sky130_fd_sc_hd__clkbuf_8 $items $::leaf_size $::leaf_box]
+  lappend leaves {*}[lmap iterm $inverters {list $iterm {*}[pin_xy $iterm]}]
+  set taps [buffer_level ${prefix}_tap $::trunk_cell $leaves $::tap_size $::tap_box]
+  lassign [pin_xy [$gate findITerm GCLK]] gate_x gate_y
+  set branches [buffer_level ${prefix}_branch $::trunk_cell $taps $::branch_size $::branch_box]
+  foreach branch $branches {
+    set inst [[lindex $branch 0] getInst]
+    $inst setLocation [to_dbu $gate_x] [to_dbu $gate_y]
+    [lindex $branch 0] connect $gated
+  }
+  set ::tree_branches([$gate getName]) [lmap branch $branches {lindex $branch 0}]
+  puts [format "clock trunk: %s tree rebuilt, %d registers, %d inverters, %d leaves, %d taps, %d branches, %d old buffers" \
+    [$gate getName] [llength $registers] [llength $inverters] [expr {[llength $leaves] - [llength $inverters]}] \
+    [llength $taps] [llength $branches] [llength $buffers]]
+}
+
+# Band
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set band_bottom [$die yMin]
+set band_top [$die yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $die_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2.0 / $dbu}]
+
+# Bank gates by column
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set macro_pins {}
+  foreach sink [lindex [buffered_sinks $gated] 0] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend macro_pins $sink
+    }
+  }
+  if {![llength $macro_pins]} continue
+  lassign [$inst getLocation] x y
+  dict lappend columns [expr {int(round($x / $dbu / 100.0))}] $inst
+}
+if {![dict size $columns]} {
+  error "no bank clock gates"
+}
+
+# Unit gates at the clock input
+# Every unit gate goes to the middle of the band below the clk pin, on a net
+# of its own from a buffer beside them, so the gates skip the root tree's
+# two levels. The bank gates stay at their macros.
+set bterm [$block findBTerm clk]
+set pin_box [$bterm getBBox]
+set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set gate_y $band_middle
+lassign [trunk_setting GATE_XY [list $gate_x $gate_y]] gate_x gate_y
+puts [format "clock trunk: band %.1f to %.1f um, gates at %.1f %.1f" \
+  [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}] $gate_x $gate_y]
+
+# A gate named in RDN_TRUNK_KEEP stays where placement put it, on the root
+# tree. The unpacker's gate is kept by the pixel pins, where its enable
+# arrives.
+set feed_net [trunk_buffer trunk_feed $gate_x [expr {$gate_y + 5.0}] [$bterm getNet]]
+set bank_gates [concat {*}[dict values $columns]]
+set kept_gates [trunk_setting KEEP {}]
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && $inst ni $bank_gates} {
+    lappend unit_gates $inst
+  }
+}
+foreach name $kept_gates {
+  if {[$block findInst $name] eq "NULL"} {
+    error "no clock gate $name to keep"
+  }
+}
+foreach gate $unit_gates {
+  if {[$gate getName] in $kept_gates} continue
+  move_pin [$gate findITerm CLK] $feed_net
+  $gate setLocation [to_dbu $gate_x] [to_dbu $gate_y]
+  $gate setPlacementStatus PLACED
+}
+
+# Bank branches
+# One buffer beside the line-buffer gate for each macro column drives the
+# column's two bank gates.
+set line_gate [$block findInst u_linebuf_gate/u_cell]
+set gated_net [[$line_gate findITerm GCLK] getNet]
+set branch_inputs {}
+foreach key [lsort -integer [dict keys $columns]] {
+  set branch_net [trunk_buffer trunk_column_$key $gate_x [expr {$gate_y - 5.0}] $gated_net]
+  lappend branch_inputs [[$block findInst trunk_column_$key] findITerm A]
+  foreach bank [dict get $columns $key] {
+    move_pin [$bank findITerm CLK] $branch_net
+  }
+}
+
+# Macro clock pins
+# The tree builder put two levels of buffers between each bank gate and its
+# two macro pins. Each pin gets one buffer instead. The read clock pin is
+# close to the gate, and its buffer stands at the gate. The write clock pin
+# sits at the macro's far corner, 0.7 mm from the gate, and a buffer at the
+# gate left it 297 ps of slew at tt on the placement estimate, so its buffer
+# stands on the macro's edge to the band, straight below or above the pin.
+set index 0
+foreach bank $bank_gates {
+  set gated [[$bank findITerm GCLK] getNet]
+  lassign [buffered_sinks $gated] sinks buffers
+  foreach buffer $buffers {
+    if {[is_inverter $buffer]} {
+      error "clock inverter [$buffer getName] below [$bank getName]"
+    }
+  }
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach buffer $buffers {
+    set net [output_net $buffer]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && $net ne $gated} {
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign [pin_xy [$bank findITerm GCLK]] gate_pin_x gate_pin_y
+  foreach sink $sinks {
+    lassign [pin_xy $sink] x y
+    set box [[$sink getInst] getBBox]
+    set edge [expr {([$box yMin] + [$box yMax]) / 2 > $die_middle ? [$box yMin] : [$box yMax]}]
+    if {abs($x - $gate_pin_x) + abs($y - $gate_pin_y) > $::bank_reach} {
+      set y [expr {$edge / double($dbu)}]
+    } else {
+      set x $gate_pin_x
+      set y $gate_pin_y
+    }
+    set macro_net [trunk_buffer trunk_bank_$index $x $y $gated]
+    $sink connect $macro_net
+    incr index
+  }
+}
+
+if {$rebuilt_gates eq "all"} {
+  set rebuilt_gates [lmap gate $unit_gates {$gate getName}]
+}
+set index 0
+foreach name $rebuilt_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  rebuild_tree $gate trunk_unit${index}
+  incr index
+}
+global_connect
+detailed_placement
+
+# Trunk against the registers
+# Leaf splitting and balancing only delay early groups, so the macros must
+# not come before the latest group of registers. Where they would, a chain
+# goes ahead of the bank branches. The line-buffer registers are balanced on
+# every leaf net, so where they come before the macros, one chain goes ahead
+# of their own branches instead of a chain on each leaf net.
+proc trunk_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "*(clock prop)*" [$path tag]]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc trunk_arrivals {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set macros {}
+  set means [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match clk* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend macros [trunk_arrival [sta::find_pin [$iterm getName]]]
+        }
+      }
+      continue
+    }
+    if {![is_clock_gate $inst]} continue
+    set times {}
+    foreach sink [lindex [buffered_sinks [[$inst findITerm GCLK] getNet]] 0] {
+      set sink_inst [$sink getInst]
+      if {[$sink isClocked] && ![[$sink_inst getMaster] isBlock] && ![is_clock_gate $sink_inst]} {
+        lappend times [trunk_arrival [sta::find_pin [$sink getName]]]
+      }
+    }
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set means [$inst getName] $mean
+      puts [format "clock trunk: %-40s %5d registers, mean %.3f ns" [$inst getName] [llength $times] $mean]
+    }
+  }
+  set macros [lsort -real $macros]
+  set median [lindex $macros [expr {[llength $macros] / 2}]]
+  puts [format "clock trunk: macros %.3f to %.3f ns, median %.3f" [lindex $macros 0] [lindex $macros end] $median]
+  return [list $median $means]
+}
+
+proc delay_chain {loads stages location prefix} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell $::trunk_delay_cell -net [[[lindex $loads 0] getNet] getName] \
+      -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] -location $location \
+      -buffer_name ${prefix}_$stage -net_name ${prefix}_net_$stage
+    set driver [[[lindex $loads 0] getNet] getFirstOutput]
+    set loads [list [[$driver getInst] findITerm A]]
+  }
+}
+
+# Delay chains
+set ::clock_tree_built 1
+source $::env(RDN_FLOW_SDC)
+set line_name [$line_gate getName]
+set delays [dict create bank 0.2 line 0.2]
+set added [dict create bank 0 line 0]
+lassign [trunk_arrivals] median means
+foreach pass {1 2} share {0.7 1.0} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set gaps [dict create bank [expr {$latest + $::trunk_margin - $median}]]
+  if {[dict exists $means $line_name] && [info exists ::tree_branches($line_name)]} {
+    dict set gaps line [expr {$median - [dict get $means $line_name]}]
+  }
+  set before [dict create bank $median line [expr {[dict exists $means $line_name] ? [dict get $means $line_name] : 0.0}]]
+  set chains {}
+  dict for {key gap} $gaps {
+    set stages [expr {int(round($share * $gap / [dict get $delays $key]))}]
+    if {$gap < $::trunk_tolerance || $stages < 1} continue
+    if {$key eq "bank"} {
+      set loads $branch_inputs
+    } else {
+      set loads $::tree_branches($line_name)
+    }
+    delay_chain $loads $stages [list $gate_x $gate_y] trunk_delay_${key}_$pass
+    dict incr added $key $stages
+    dict set chains $key $stages
+  }
+  if {![dict size $chains]} break
+  detailed_placement
+  lassign [trunk_arrivals] median means
+  set after [dict create bank $median line [expr {[dict exists $means $line_name] ? [dict get $means $line_name] : 0.0}]]
+  dict for {key stages} $chains {
+    dict set delays $key [expr {max(0.05, ([dict get $after $key] - [dict get $before $key]) / $stages)}]
+  }
+}
+puts "clock trunk: [dict get $added bank] delay stages ahead of the bank branches, [dict get $added line] ahead of the line-buffer registers"
+
+# Release 1.0's balancing and repair
+source $::env(RDN_ROOT)/flow/cts.tcl
