@@ -217,12 +217,29 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	touch $@
 
-# Global route alone, to judge a floorplan before detailed routing
+# Global route alone, to judge a floorplan before detailed routing: no
+# overflow, the band's peak use per vertical cut within BAND_USE_PCT of its
+# derated horizontal tracks, setup met at ss in the functional mode and the
+# pixel input path with at least 0.2 ns, on global-route parasitics. A
+# failed route is judged too, on the database that the router left.
+BAND_USE_PCT := 80
 .PHONY: global-route
 global-route: $(STAMPS)/cts.done
-	rm -f $(RESULTS)/5_*
-	$(ORFS) do-5_1_grt
-	cp $(RESULTS)/5_1_grt.odb $(BUILD)/global_routed.odb
+	rm -f $(RESULTS)/5_* $(BUILD)/global_routed.odb
+	-$(ORFS) do-5_1_grt 2>&1 | tee $(BUILD)/global_route.log
+	@failed=0; \
+	odb=$(RESULTS)/5_1_grt.odb; test -f $$odb || odb=$(RESULTS)/5_1_grt-failed.odb; \
+	cp $$odb $(BUILD)/global_routed.odb || exit 1; \
+	overflow=$$(sed -n '/GRT-0096/,/^Total/p' $(BUILD)/global_route.log | awk '/^Total/ {print $$NF}'); \
+	if [ -z "$$overflow" ]; then echo "FAIL: global-route overflow (no congestion report in the log)"; failed=1; \
+	elif [ "$$overflow" -ne 0 ]; then echo "FAIL: global-route overflow ($$overflow tracks)"; failed=1; \
+	else echo "PASS: global-route overflow (0 tracks)"; fi; \
+	RDN_ODB=$(BUILD)/global_routed.odb RDN_GUIDES=odb RDN_BAND_USE_PCT=$(BAND_USE_PCT) \
+	  RDN_REPORT=$(BUILD)/global_route_tracks.txt $(OPENROAD) $(ROOT)/scripts/track_use.tcl \
+	  | tail -n 1 || failed=1; \
+	RDN_ODB=$(BUILD)/global_routed.odb $(OPENROAD) $(ROOT)/scripts/grt_timing.tcl > $(BUILD)/global_route_timing.log 2>&1; \
+	status=$$?; tail -n 3 $(BUILD)/global_route_timing.log; test $$status -eq 0 || failed=1; \
+	test $$failed -eq 0
 
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done

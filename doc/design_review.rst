@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S5, and S6 came up in the search for a mutant's test. Each row
+cases S1 to S5, S6 came up in the search for a mutant's test, and C1 to C3
+cover the compact derivative (see the floorplan note of the derivative). Each row
 gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Test names are bench runs (``+test=...``) or
 project scripts.
@@ -142,3 +143,38 @@ project scripts.
        ``CTRL.ENABLE`` is cleared must carry. Until it does, no test can
        expect a value, and mutant 11 survives.
      - none
+   * - C1
+     - A band sized by cell density alone (about 350 um at 5.0 mm2) has
+       about 824 horizontal tracks after the flow's layer derating, against
+       about 2,160 in release 1.0, while every west-to-east bus keeps its
+       full length.
+     - high
+     - The derivative's band is sized by its horizontal tracks: 427.8 um
+       (1,007 tracks), with one 6.9 um tile taken from each outer channel.
+       It passes at global route with no overflow and a peak of at most 80%
+       of the derated tracks per vertical cut.
+     - ``scripts/track_use.tcl`` on run r18 (band peak 737 of 2,159 at
+       global route) and on the derivative's global route (runs r20 to r24)
+   * - C2
+     - The pixel input path (``s_axis_tvalid`` to the unpacker's gate
+       enable, +0.412 ns at ss in release 1.0 over about 1.3 mm) has no
+       margin for a longer route, and the only placement fix tried, a
+       region by the west pins, overflowed global routing by about 1,418
+       tracks.
+     - high
+     - The overflow came from members moved to one corner of the region
+       and packed there. The derivative spreads the unpacker, its gate and
+       the gate's enable cone over a box by the west pins, in the global
+       placer's order, at the resizer step.
+     - the region rebuilt on run r18's placement (1,675 tracks moved to the
+       corner, 0 spread); the path's slack at global route of the
+       derivative (runs r22 to r24)
+   * - C3
+     - The floorplan settings are hashed into ``rdn``'s stages, so a
+       per-level edit reruns release 1.0 and can change its databases.
+     - medium
+     - The derivative's settings live in a file of its own
+       (``flow/levels/rdn_compact.mk``) that sets only variables the Tcl
+       reads. No file hashed into ``rdn``'s stages changes.
+     - run r19, a clean rebuild of ``rdn``: ``routed.odb``, ``final.odb`` and
+       revision B's ``final.odb`` against the checksums of runs r16 to r18

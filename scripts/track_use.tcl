@@ -600,6 +600,7 @@ proc horizontal_report {region title} {
     [percent $best $total_capacity] [um [lindex $::grid_x [expr {$first + $at}]]] \
     [percentile $total 0.95] [lindex [maximum $total_clock] 0] $mean]
   set ::cut_values($region,total) $total
+  set ::peak($region) [list $best $total_capacity]
 
   # Outer channels: write wiring over the macros apart from the pin fan-out above the channels
   if {$region ne "band"} {
@@ -772,6 +773,16 @@ line "Capacity is the span over the layer pitch times one less the layer adjustm
 line "rails and macro blockages. Use is the sum over the preferred layers at the worst cut against their capacity."
 line "Wrong-way wires are counted on their own layer and have no capacity."
 
+# Band pass figure, when a bound is given
+if {[info exists ::env(RDN_BAND_USE_PCT)] && $::env(RDN_BAND_USE_PCT) ne ""} {
+  lassign $peak(band) best capacity
+  set use [expr {100.0 * $best / $capacity}]
+  set verdict [expr {$use <= $::env(RDN_BAND_USE_PCT) ? "PASS" : "FAIL"}]
+  line ""
+  line [format "%s: band peak %d of %.0f tracks per cut (%.1f%%, bound %s%%)" $verdict $best $capacity \
+    $use $::env(RDN_BAND_USE_PCT)]
+}
+
 set text [join $report "\n"]
 if {[info exists ::env(RDN_REPORT)] && $::env(RDN_REPORT) ne ""} {
   set file [open $::env(RDN_REPORT) w]
@@ -780,4 +791,10 @@ if {[info exists ::env(RDN_REPORT)] && $::env(RDN_REPORT) ne ""} {
   puts "track use of $nets_counted nets written to $::env(RDN_REPORT)"
 } else {
   puts $text
+}
+if {[info exists verdict]} {
+  puts [lindex $report end]
+  if {$verdict ne "PASS"} {
+    exit 1
+  }
 }

@@ -9,14 +9,16 @@ export RDN_ASPECT = 2.73
 # Channels: one 6.9 um tile from each outer channel to the band
 export RDN_OUTER_CHANNEL_UM = 40
 
-# Placement: a lower target density than release 1.0's 0.50, since the
-# band has room and the clusters at 0.50 overflowed the register file's
-# channel and the read edges at global route
-export PLACE_DENSITY = 0.40
-
-# Placement: logic off the rows along the read edges
-export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/read_edges.tcl
+# Placement: logic off the rows along the read edges, out of the bus
+# channel between the north macros and out of the north outer channel
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/keepouts.tcl
 export RDN_READ_EDGE_ROWS = 4
+export RDN_KEEPOUT_NORTH = 1
+
+# Global routing: 50 rip-up rounds in place of 30. The derivative's band is
+# denser, and at 30 rounds one g-cell beside a read edge still overflowed,
+# falling from 1,304 g-cells at round 5 to 1 at round 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # Placement: the unpacker and its gate's enable cone by the west pins
 export PRE_RESIZE_TCL = $(ROOT)/flow/input_region.tcl

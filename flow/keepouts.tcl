@@ -1,4 +1,6 @@
-# Soft keep-out strips along the read edges, before global placement
+# Soft keep-outs before global placement, for the compact derivative
+
+# Read edges
 # In a band of about 420 um the placer packed the detail windows against the
 # south read edge, and global routing then overflowed on the vertical layers
 # in the g-cell row above that edge (52 left after 30 rounds), beside the
@@ -64,3 +66,21 @@ foreach row {south north} {
 }
 puts [format "read edges: %d soft keep-out strips, %.0f um2, south y %.2f to %.2f, north y %.2f to %.2f" \
   $count $area $south_y0 $south_y1 $north_y0 $north_y1]
+
+# Register file
+# The register file packs itself against the north pins. In the bus channel
+# between the north macros it overflowed the channel's vertical tracks, which
+# also carry the register bus and the write ports of banks 2 and 4. Kept out
+# of the channel alone, it gathered in the north outer channel by the pins,
+# and the write wires of bank 4 then crossed bank 2 (5,420 tracks of
+# overflow). With RDN_KEEPOUT_NORTH set, logic stays out of the bus channel
+# column and the whole north outer channel, so the register file sits in the
+# band below the channel's mouth.
+if {$::env(RDN_KEEPOUT_NORTH)} {
+  lassign [channel_span 2] west east
+  set outer_bottom [expr {$north_y + $macro_height}]
+  [odb::dbBlockage_create $block [dbu $west] [dbu $north_y] [dbu $east] [dbu $outer_bottom]] setSoft
+  [odb::dbBlockage_create $block [dbu $core_x0] [dbu $outer_bottom] [dbu $core_x1] [dbu $core_y1]] setSoft
+  puts [format "north: soft keep-outs over the bus channel x %.2f to %.2f and the outer channel y %.2f to %.2f" \
+    $west $east $outer_bottom $core_y1]
+}
