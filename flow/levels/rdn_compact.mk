@@ -15,11 +15,6 @@ export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/keepouts.tcl
 export RDN_READ_EDGE_ROWS = 4
 export RDN_KEEPOUT_NORTH = 1
 
-# Global routing: 50 rip-up rounds in place of 30. The derivative's band is
-# denser, and at 30 rounds one g-cell beside a read edge still overflowed,
-# falling from 1,304 g-cells at round 5 to 1 at round 30.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
-
 # Placement: the unpacker and its gate's enable cone by the west pins
 export PRE_RESIZE_TCL = $(ROOT)/flow/input_region.tcl
 export RDN_INPUT_CELLS = u_unpack/* u_unpack_gate/*
