@@ -50,7 +50,8 @@ if {[catch {estimate_parasitics -global_routing} message]} {
 # Worst path and totals
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3
 set worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
-set total [sta::total_negative_slack_cmd max]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set violating [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
 if {$worst eq ""} {
   fail "no timed path"
 }
@@ -70,7 +71,7 @@ if {$pixel eq "" || $tvalid eq ""} {
 }
 
 puts [format "guided nets %d" $guided]
-puts [format "setup at ss, functional mode: worst %.3f ns, total %.3f ns" $worst $total]
+puts [format "setup at ss, functional mode: worst %.3f ns, total %.3f ns, %d endpoints under 0" $worst $total $violating]
 puts [format "pixel inputs: worst %.3f ns, s_axis_tvalid %.3f ns, bound +%.2f ns" $pixel $tvalid $pixel_bound]
 set misses {}
 if {$worst < 0.0} {

@@ -6,8 +6,10 @@ export RDN_CORE_UM = 3681.38 1340.96
 export RDN_UTILIZATION = 65
 export RDN_ASPECT = 2.73
 
-# Channels: one 6.9 um tile from each outer channel to the band
-export RDN_OUTER_CHANNEL_UM = 40
+# Channels: release 1.0's outer channels. With one tile taken from each
+# (40 um, band 427.8 um) global routing kept overflowing (runs r22 to r29),
+# and at 45 um (band 414 um) it routed clean with the band's peak at 63%.
+export RDN_OUTER_CHANNEL_UM = 45
 
 # Placement: logic off the rows along the read edges, out of the bus
 # channel between the north macros and out of the north outer channel
@@ -21,6 +23,11 @@ export RDN_INPUT_CELLS = u_unpack/* u_unpack_gate/*
 export RDN_INPUT_GATE = u_unpack_gate/u_cell
 export RDN_INPUT_PORTS = s_axis_*
 export RDN_INPUT_FILL = 0.3
+
+# Global routing: no repair inside the step. Its repair's incremental route
+# stopped with GRT-0232 twice (runs r30 and r31), and the post-route ECO
+# repairs setup, slew and hold on sign-off's extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree: the macro branches and unit gates off the root tree, the
 # unpacker's gate kept by the pixel pins
