@@ -94,6 +94,38 @@ abstract and supply pins. The chip can take either GDS without other
 changes. Their netlists, timing models and SPEF differ in the group B
 bank-select decode only.
 
+Compact derivative
+------------------
+
+``rdn_compact`` is the same block in a smaller die, with revision B as
+``rdn_compact_revb``. Its ports, their order, layers and edges, the clocks,
+modes, port budgets and supplies are those above. What differs for the chip
+is the outline, the pins' positions along the west and east edges, the
+number of supply straps and the clock insertion.
+
+=============================  ==========================  ==========================
+item                           ``rdn``                     ``rdn_compact``
+=============================  ==========================  ==========================
+die                            3,692.42 x 1,852.32 um      3,692.42 x 1,351.84 um
+north pins (met2, y at edge)   x 1,441.87 to 1,536.63 um   x 1,441.87 to 1,536.63 um
+west pins (met3, x = 0)        y 891.82 to 965.26 um       y 640.22 to 713.66 um
+east pins (met3, at the edge)  y 891.82 to 965.26 um       y 640.22 to 713.66 um
+supply straps on met5          67 ``VDD``, 68 ``VSS``      49 ``VDD``, 49 ``VSS``
+=============================  ==========================  ==========================
+
+Pin coordinates are pin centres from the placed databases (run r18 for
+``rdn``, run r32 for the derivative). The west and east pins keep their
+order and their 2.72 um pitch, centred on the middle of the derivative's
+band. The met5 straps keep their 1.6 um width and 27.2 um pitch.
+
+The derivative's tree hangs the macro branches and the unit gates off the
+clock input (floorplan note of the derivative, clock tree), so its clock
+insertion is shorter. At the tree stage of run r32, on placement
+estimates, the balancing target was 3.23 ns at ss, against 5.43 to 5.79 ns
+for release 1.0's tree on either outline. The routed figures per corner, to
+which the chip's clock must be brought early, are not yet measured, because
+the derivative has not been routed.
+
 Hand-off
 --------
 

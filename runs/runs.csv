@@ -16,3 +16,17 @@ r14,118c161,make signoff,0.410,0,0.131,0,0,484584,r14_clean_checkout.rst
 r16,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
 r17,77939c5,make signoff,0.412,0,0.131,0,0,484331,r16_r17_repeat_runs.rst
 r18,e85a7c6,make signoff,0.412,0,0.131,0,0,484331,r18_clean_checkout.rst
+r19,f5a2036,make signoff,0.412,0,0.131,0,0,484331,r19_release_rebuild.rst
+r20,f5a2036,global route (rdn_compact),,,,52,,,r20_r32_compact_floorplan.rst
+r21,9e9b73f,placement (rdn_compact),,,,,,,r20_r32_compact_floorplan.rst
+r22,9e9b73f,global route (rdn_compact),,,,42,,,r20_r32_compact_floorplan.rst
+r23,9e9b73f,global route (rdn_compact),,,,167,,,r20_r32_compact_floorplan.rst
+r24,9e9b73f,global route (rdn_compact),,,,236,,,r20_r32_compact_floorplan.rst
+r25,9e9b73f,global route (rdn_compact),,,,5420,,,r20_r32_compact_floorplan.rst
+r26,9e9b73f,global route (rdn_compact),,,,7497,,,r20_r32_compact_floorplan.rst
+r27,148d3a1,global route (rdn_compact),,,,,,,r20_r32_compact_floorplan.rst
+r28,148d3a1,global route (rdn_compact),,,,31,,,r20_r32_compact_floorplan.rst
+r29,46c7da4,global route (rdn_compact),,,,69,,,r20_r32_compact_floorplan.rst
+r30,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
+r31,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
+r32,169c647,global route (rdn_compact),-0.477,-1.424,,0,,,r20_r32_compact_floorplan.rst

@@ -1,0 +1,385 @@
+Floorplan of the compact derivative
+===================================
+
+The compact derivative ``rdn_compact`` is release 1.0's block in a smaller
+die: the same frozen RTL, the same ten macros in the same columns and
+orientations, the same pins on the same edges and every limit of ``rdn``,
+in at most 5.0 mm2. Revision B is applied to it by the same ECO as
+``rdn_compact_revb``. The width stays 3,692.42 um, because five macro
+columns and their channels set it, so the whole saving comes out of the
+height. This note gives what differs from the floorplan of release 1.0 and
+how each figure was derived. Everything it does not mention is as there.
+
+The derivative's settings are in ``flow/levels/rdn_compact.mk``, which
+``make LEVEL=rdn_compact`` reads. It sets only variables that the flow's
+Tcl reads, and its two hook scripts are new files. No file that is hashed
+into a stage of ``rdn`` changes, so release 1.0 rebuilds as before.
+
+Outline
+-------
+
+The die may not exceed 5,000,000 um2, so at 3,692.42 um wide it is at most
+1,354.14 um tall. With the pin margin of 5.44 um top and bottom, the core
+holds 493 rows of 2.72 um.
+
+=============================  ==============================  ==============================
+item                           release 1.0                     derivative
+=============================  ==============================  ==============================
+core                           3,681.38 x 1,841.44 um          3,681.38 x 1,340.96 um
+die                            3,692.42 x 1,852.32 um          3,692.42 x 1,351.84 um
+die area                       6,839,543 um2                   4,991,561 um2
+aspect, die                    1.993:1                         2.731:1
+utilization at the floorplan   47.9%                           65.2%
+outer channels, south, north   48.02 and 42.64 um              48.02 and 45.86 um
+band between the read edges    917.70 um                       414.00 um
+=============================  ==============================  ==============================
+
+Utilization counts cells, taps and macros over the core, as in release
+1.0. The own checks hold the derivative to 65% at the floorplan and to a
+2.73:1 die, its own settings in place of the 48% and 2:1 of release 1.0.
+
+Band and channel tracks
+-----------------------
+
+The placed cells would fill about a third of a 420 um band, so cell area
+does not set its height. Every west-to-east bus (the four read words, the
+group B and C write ports, level data, register fan-out) keeps its full
+length, since the macro columns and the pins fix its ends, and the band
+must hold those wires across every vertical cut. We therefore size the band
+by its horizontal tracks.
+
+``scripts/track_use.tcl`` finds the band and the channels from the placed
+macros and counts, at every g-cell boundary, the horizontal wires crossing
+each vertical cut through the band and the outer channels, and the vertical
+wires crossing each horizontal cut through the column channels. It reads
+the routed wires of a routed database or the guides of a global-routed one.
+The capacity of a span is its height over the layer's pitch, less the
+flow's layer adjustment before global routing:
+
+==========  ==========  ==========  ==========  ===============
+layer       direction   pitch (um)  adjustment  tracks per um
+==========  ==========  ==========  ==========  ===============
+met1        horizontal  0.34        0.60        1.176
+met2        vertical    0.46        0.45        1.196
+met3        horizontal  0.68        0.20        1.176
+met4        vertical    0.92        0.15        0.924
+==========  ==========  ==========  ==========  ===============
+
+A band thus has 2.353 horizontal tracks per um of height: 2,159 in release
+1.0's 917.70 um and about 990 in 420 um. Straps and macro blockages are not
+subtracted, so the router's own derating is a little harder (64.6% on met1).
+
+Release 1.0 (run r18) used its band and channels as follows.
+
+==================================  ==========  ============  ==========
+figure                              capacity    global route  routed
+==================================  ==========  ============  ==========
+band peak, met1                     1,080       344           378
+band peak, met3                     1,080       409           374
+band peak, all layers               2,159       737 (34%)     753 (35%)
+band, 95th percentile of cuts                   657           655
+outer channel north, peak           100                       61 (61%)
+outer channel south, peak           113                       52 (46%)
+==================================  ==========  ============  ==========
+
+The band's peak lies just east of the bus channel (x = 1,566 to 1,635 um),
+where the crossbar, the register file and the level data cross. In y the
+demand sits at the read edges. The g-cell rows by the south read edge and
+the whole northern half carried 12 to 14 wires of their 16.2 tracks at the
+worst cut, while the middle of the southern half carried at most six. A
+lower band loses that empty middle first. Vertically the column channels
+used 38 to 68% of their met2 and met4 tracks (the west edge channel 36 of
+its 37 met2 tracks) and the bus channel 54%.
+
+Band pass figure. The derivative passes at global route when nothing
+overflows and the band's peak horizontal use per cut is at most 80% of the
+capacity above. The margin covers the read-edge rows, whose pin access does
+not shrink with the band, the router's harder derating (about 7%) and the
+2% that detailed routing added to the peak in release 1.0. At release 1.0's
+peak of 737 to 753 wires the band needs at least 942 tracks, or 400 um.
+
+Outer channels. Held to the same 80%, the north channel needs 76 tracks for
+its 61 wires (32.4 um) and the south channel 65 for 52 (27.6 um). Release
+1.0 therefore had about 10 um to spare in the north and 20 um in the south.
+Each read edge lies 0.8 um above a multiple of the 6.9 um tile, so an outer
+channel changes in steps of one tile:
+
+========================  =========  =========  =========  ===========
+``RDN_OUTER_CHANNEL_UM``  south, um  north, um  band, um   band tracks
+========================  =========  =========  =========  ===========
+45                        48.02      45.86      414.0      974
+37.7 to 42.4              41.12      38.96      427.8      1,007
+35.6 to 37.6              34.22      38.96      434.7      1,023
+30.8 to 35.5              34.22      32.06      441.6      1,039
+========================  =========  =========  =========  ===========
+
+From the track count alone we took 40 um, which moves one tile from each
+outer channel to the band (1,007 tracks, release 1.0's peak at 73 to 75%).
+The trials at global route overturned that. At 40 um every floorplan still
+overflowed after the router's 30 rounds (runs r22 to r29), while at 45 um
+the same floorplan routed clean (runs r31 and r32) with the band's peak at
+610 of its 974 tracks (63%). The band is therefore not what limits the
+derivative, and the outer channels keep release 1.0's setting of 45 um
+(48.02 um in the south and 45.86 um in the north), with the band at 414 um.
+
+Column and bus channels. The macros are as tall as in release 1.0 and the
+core is as wide, so the column channels carry the same side pins and write
+ports and keep their widths (31.28 um, and 109.94 um for the bus channel,
+which the span of the north pins sets).
+
+Keep-outs
+---------
+
+The first trial of the derivative (outer channels at 45 um, band 414 um)
+had no trouble with horizontal tracks: the band's peak at global route was
+597 wires of 974 (61%). It failed on the vertical layers instead. The
+router ended its 30 rounds with 52 tracks of overflow (met4 39, met3 11,
+met2 2), all in the g-cell row that holds the south read edge, between
+x = 1,120 and 2,260 um. The placer had packed the detail windows against
+that edge over banks 3 and 5: 146 of their cells stood in the edge's g-cell
+row and 329 in the second row above it, beside the ``dout1`` pins and the
+read-capture fences. Release 1.0 had the same row as its worst, but its
+wider band left the cells further off.
+
+The derivative therefore keeps logic off the first rows along both read
+edges (``flow/read_edges.tcl``, before global placement). Soft placement
+blockages cover the rows from the read edge to four rows beyond its halo,
+across the whole core width except over the ``dout1`` span of each macro,
+where the read-capture fence goes. They are soft because a hard blockage
+over rows that already hold well taps fails the legalizer's check (657
+taps in the second trial). The global placer keeps cells out of them, and
+the legalizer may still use them.
+
+Pixel input
+-----------
+
+The pixel input enters on the west edge, and its tightest path in release
+1.0 runs from ``s_axis_tvalid`` through the unpacker's enable logic to the
+enable of its clock gate (``u_unpack_gate/u_cell``). Left to the global
+placer, the unpacker settles near x = 1,335 um in the derivative (1,351 um
+in release 1.0), so that path runs about 1.3 mm.
+
+Release 1.0 once tried an exclusive region by the west pins for the
+unpacker, its gate and the logic in front of the enable, made after global
+placement, and global routing then overflowed by 1,418 tracks at a third
+fill and by about 1,450 at 15%. We rebuilt that region on the global
+placement of run r18 and routed with the flow's settings. The overflow came
+back (1,675 tracks at a third fill, 1,486 at 15%), 1,450 of the 1,675
+inside the box, and 565 of the 727 nets in the overflowed g-cells were the
+unpacker's own.
+
+The cause was the way the members were moved into the box. Each cell went
+to the nearest point of the box, and the unpacker lay north-east of it, so
+all 609 unpacker cells landed on the box's top row at its north-east corner,
+266 of them on one point (x = 110.86 um, y = 992.80 um). The legalizer then
+packed them outward from that corner into one block at 79% density. After
+the flow's derating a g-cell has 7 to 14 tracks per direction, and in the
+block the demand came to about twice that. A larger box did not help,
+because the cells still started at its corner (72% in the block). With the
+same box at a third fill and the same members, spread over it in the global
+placer's order, global routing had no overflow.
+
+==========================================  ========  ==========
+run r18 placement, exclusive region         overflow  in the box
+==========================================  ========  ==========
+no region                                   0         0
+moved to the nearest point, a third fill    1,675     1,450
+moved to the nearest point, 15% fill        1,486     1,429
+spread in the placer's order, a third fill  0         0
+==========================================  ========  ==========
+
+Two more hazards showed in these trials. A spread that ignored the placer's
+order (cells sorted by width) still overflowed by 357 tracks, because
+neighbours in the netlist ended up far apart. The legalizer also places a
+group all or nothing, so one member that cannot be placed sends the whole
+group back toward the corners of its region.
+
+In the derivative the hook ``flow/input_region.tcl`` runs at the start of
+the resizer step and moves the whole unpacker, its clock gate, the logic in
+front of the gate's enable and the repeaters on the pixel port nets into a
+box at the west edge of the core, centred on the pixel pins, twice as tall
+as it is wide and sized for a 30% fill. Logic in front of the enable joins
+only where every load of its output is already in the set, so the reset and
+scan-enable trees stay where they are. The cells are spread in the order the
+global placer left them: columns are cut by x, and each column is filled by
+y. The resizer then buffers the unpacker's outputs on their new lengths, and
+each scan chain starts with its unpacker flops, next to its ``scan_in`` pin.
+
+The box is not a placement region. The legalizer keeps every cell outside a
+group off the sites of a region, whatever its type, so a region that other
+cells may share cannot be made. In a trial on run r18's placement an
+inclusive region at the west pins lost the nine cells that lay in it.
+Without a region other cells may share the box, and the legalizers after
+the hook move the unpacker little.
+
+=====================  ================================  ==================================
+setting                value                             use
+=====================  ================================  ==================================
+``RDN_INPUT_CELLS``    ``u_unpack/* u_unpack_gate/*``    instances placed by the pins
+``RDN_INPUT_GATE``     ``u_unpack_gate/u_cell``          clock gate whose enable cone joins
+``RDN_INPUT_PORTS``    ``s_axis_*``                      ports whose repeaters join
+``RDN_INPUT_FILL``     0.3                               share of the box the cells fill
+=====================  ================================  ==================================
+
+On global-route parasitics with ideal clocks at ss, the hook took the gate
+from 1,507 to 110 um of the ``s_axis_tvalid`` pin, the farthest cell of the
+cone to 145 um, and the path's slack from +3.27 to +4.05 ns, with no
+overflow. The ``s_axis_tready`` path starts at the register file's
+``enable`` flop in the bus channel, which does not move.
+
+Register file. The register file packs itself against the north pins. In
+the third trial it sat in the bus channel between the north macros, which
+also carries the register bus and the write ports of banks 2 and 4, and
+global routing overflowed in the middle of that channel. Kept out of the
+channel alone, it gathered in the north outer channel beside the pins, and
+the write wires of bank 4 then crossed bank 2, where the macro leaves no
+tracks (5,420 tracks of overflow). The derivative therefore keeps logic out
+of the bus channel column and the whole north outer channel
+(``RDN_KEEPOUT_NORTH``), and the register file sits in the band below the
+channel's mouth. Its bus has 12.1 ns of input budget on a 24.24 ns clock, so
+the longer wires do not matter.
+
+Clock tree
+----------
+
+In release 1.0 the macros hang at the bottom of the line-buffer tree, and
+``flow/balance.tcl`` delays every other group of registers to them, so every
+register and macro sees ``clk`` about 5.7 ns after the pin at ss. On the
+derivative's floorplan release 1.0's tree gives the same (a balancing target
+of 5.43 to 5.71 ns in runs r20 to r24). The derivative rebuilds the top of
+the tree instead (``flow/clock_trunk.tcl``, its ``POST_CTS_TCL`` hook), and
+then sources ``flow/cts.tcl`` unchanged, so clock input buffering, leaf
+splitting, driver cloning, balancing and timing repair follow as in release
+1.0.
+
+Structure. A feed buffer in the middle of the band straight below the
+``clk`` pin drives every unit gate, moved beside it, off the root tree. The
+unpacker's gate is the exception (``RDN_TRUNK_KEEP``): it stays by the pixel
+pins on the root tree, where its enable arrives. Below the line-buffer gate
+one ``clkbuf_16`` for each macro column drives the column's two bank gates,
+and each macro clock pin gets one buffer below its bank gate in place of the
+builder's two levels. The ``clk1`` buffer stands at the gate. The ``clk0``
+pin lies at the macro's far corner, about 730 um from the gate, so its buffer
+stands on the macro's edge to the band, straight below or above the pin. The
+registers of each unit gate get a tree of three levels in place of the
+builder's five:
+
+=========  ================  ===============================================
+level      cell              clustering
+=========  ================  ===============================================
+branch     ``clkbuf_16``     at the gate, at most 6 taps within 1,200 um
+tap        ``clkbuf_16``     at most 12 leaves within 500 um
+leaf       ``clkbuf_8``      at most 16 registers within 100 um
+=========  ================  ===============================================
+
+The leaf clusters meet the leaf rule of release 1.0, so leaf splitting only
+touches the root's registers. Balancing only delays early groups, so the
+macros must not come before the latest group of registers. Where they
+would, the script puts a chain ahead of the column buffers, and where the
+line-buffer registers would come before the macros, one chain ahead of
+their branch buffers. Neither was needed on the derivative's placements.
+
+Insertion the floorplan allows. The ``clk`` pin is at x = 1,493 um on the
+north edge. The farthest macro clock pin is the write clock of bank 8 at
+the far corner of column 5. The clock comes down the bus channel to the
+middle of the band (about 660 um), runs east along the band to the column 5
+bank gate (about 1,990 um) and reaches the pin (about 725 um). That is about
+3.4 mm, against about 3.9 mm in release 1.0. The path needs two gates,
+because the macros are gated twice, and four buffers. At ss a ``clkbuf_16``
+stage takes 0.4 to 0.5 ns over up to 0.7 mm and 0.9 ns over 1.8 mm, and a
+gate 0.6 to 0.9 ns, so the floorplan allows about 3.6 to 3.8 ns to the
+farthest pin at ss (late arrival).
+
+=============================================  =========  =============
+stage to bank 8's ``clk0``, ss, late           wire (um)  arrival (ns)
+=============================================  =========  =============
+``clk`` pin to the clock input buffer          12         0.03
+clock input buffer, down the bus channel       655        0.54
+feed buffer                                    10         0.94
+line-buffer gate                               --         1.58
+column buffer, along the band                  1,990      2.50
+bank gate of bank 8                            --         3.35
+write clock buffer to ``clk0``                 725        3.84
+=============================================  =========  =============
+
+This path was measured on a placement of the first trial's floorplan (45 um
+outer channels) with parasitics estimated from placement and one corner
+loaded. The band stage is the slowest: its buffer drives 1.8 mm, and the
+bank gate then sees 0.67 ns of input slew.
+
+.. table:: Mean register latency and macro clock pins at the tree stage (ns, placement estimate, first trial's floorplan)
+
+    ======  ==================  ==================  ==================
+    corner  release 1.0 (r18)   release 1.0's tree  trunk
+    ======  ==================  ==================  ==================
+    ss      5.90, 5.78 to 6.20  5.76, 5.76 to 6.01  3.37, 3.36 to 3.66
+    tt      3.34, 3.30 to 3.57  3.27, 3.30 to 3.47  1.91, 1.87 to 2.07
+    ff      2.28, 2.27 to 2.46  2.23, 2.25 to 2.38  1.30, 1.26 to 1.40
+    ======  ==================  ==================  ==================
+
+.. table:: Tree cells, clock power and slack after the tree's repair (same estimate)
+
+    ======================================  ===========  ==================  =======
+    item                                    release 1.0  release 1.0's tree  trunk
+    ======================================  ===========  ==================  =======
+    chain cells added by balancing          1,082        1,176               146
+    clock cells, buffers and gates          1,939        2,070               681
+    clock power at ss (mW)                  20.3         19.7                10.5
+    clock power at tt (mW)                  25.5         24.6                13.4
+    clock power at ff (mW)                  29.7         28.7                15.8
+    worst setup slack (ns)                  0.006        -0.007              0.199
+    worst hold slack (ns)                   -1.916       -1.975              0.194
+    hold buffers from the tree's repair     63           91                  2,227
+    ======================================  ===========  ==================  =======
+
+The spread of the mean arrivals over the register groups is 0.59 ns at ss
+(0.61 with release 1.0's tree) and 0.31 ns over the macro pins. With the
+floorplan of run r32 the balancing target came to 3.23 ns at ss. The
+clock check passes at every corner at the tree stage with the trunk, and
+fails clock-pin slew at tt with release 1.0's tree (20 ``clk0`` pins, up to
+177 ps), as release 1.0 did at the same stage before routing.
+
+Hold. With release 1.0's tree, the tree's repair stops with -1.98 ns left
+on scan paths into the register file, as in release 1.0, whose post-route
+ECO closes them. With the trunk it closes every endpoint, with about 2,200
+hold buffers. Whether that is the better trade, and what global routing
+makes of the buffers, is part of the open global-route judgement below.
+
+Every unit gate is now clocked 0.9 to 1.4 ns after the pin at ss, while its
+registers see the clock at about 3.4 ns, so the enable of each gate has 2.1
+to 2.6 ns less than a full cycle. The figures per corner for the chip come
+from the routed database, which does not exist yet.
+
+Global route
+------------
+
+A floorplan of the derivative is judged at global route before anything is
+detail-routed (``make LEVEL=rdn_compact global-route``): no overflow after
+the router's 30 rounds, the band's peak horizontal use per cut at most 80%
+of its derated tracks, setup met at ss in the functional mode and the pixel
+input path with at least +0.2 ns, both on global-route parasitics. On run
+r18's global route release 1.0 would pass the first three and miss the last
+(``s_axis_tvalid`` +0.089 ns).
+
+Thirteen runs (runs/r20_r32_compact_floorplan.rst) led to the floorplan
+above. The band never ran short of horizontal tracks (56 to 65% at its peak
+per cut). The overflow came from pin access at the read edges, from the
+register file packed against the north pins, and from the repair inside
+the global-route step.
+
+====  ==========================================================  ========
+run   floorplan                                                   overflow
+====  ==========================================================  ========
+r20   outer channels 45 um, release 1.0's flow                    52
+r22   outer 40 um, soft read-edge strips, unpacker by the pins    42
+r28   r22 with the trunk and both north keep-outs                 31
+r31   r28 at outer 45 um                                          0, then GRT-0232 in the step's repair
+r32   r31 without the global-route step's repair                  0
+====  ==========================================================  ========
+
+Run r32 passes three of the four criteria: no overflow, the band's peak at
+63% and the pixel input path at +0.221 ns. Setup misses by 0.477 ns at ss
+on 12 endpoints (TNS -1.424 ns), all inside the detail path (for example
+``u_detail/tail_count[0]`` to a variance window's ``square_new``), because
+the step's own repair is off. In release 1.0 the post-route ECO repairs
+such paths on sign-off's extraction, and run r32 was routed on that basis.
