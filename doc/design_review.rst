@@ -154,7 +154,8 @@ project scripts.
        It passes at global route with no overflow and a peak of at most 80%
        of the derated tracks per vertical cut.
      - ``scripts/track_use.tcl`` on run r18 (band peak 737 of 2,159 at
-       global route) and on the derivative's global route (runs r20 to r24)
+       global route) and on the derivative's global route (runs r20 to
+       r32; run r32: peak 610 of 974, no overflow)
    * - C2
      - The pixel input path (``s_axis_tvalid`` to the unpacker's gate
        enable, +0.412 ns at ss in release 1.0 over about 1.3 mm) has no
@@ -168,7 +169,7 @@ project scripts.
        placer's order, at the resizer step.
      - the region rebuilt on run r18's placement (1,675 tracks moved to the
        corner, 0 spread); the path's slack at global route of the
-       derivative (runs r22 to r24)
+       derivative (run r32: +0.221 ns at ss)
    * - C3
      - The floorplan settings are hashed into ``rdn``'s stages, so a
        per-level edit reruns release 1.0 and can change its databases.

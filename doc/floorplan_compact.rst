@@ -383,3 +383,9 @@ on 12 endpoints (TNS -1.424 ns), all inside the detail path (for example
 ``u_detail/tail_count[0]`` to a variance window's ``square_new``), because
 the step's own repair is off. In release 1.0 the post-route ECO repairs
 such paths on sign-off's extraction, and run r32 was routed on that basis.
+
+Routed, run r32 had no DRC violation, and on sign-off's extraction its
+setup went from -0.119 ns before the post-route ECO to +0.144 ns after the
+ECO's setup rounds, with hold at +0.069 ns. It then still had 863 pins over
+the 0.5 ns slew limit at ss, on the write data of the group B macros, for
+the ECO's slew rounds (runs/r20_r32_compact_floorplan.rst).

@@ -10,7 +10,9 @@ the pixel input path at +0.2 ns or better at ss on global-route parasitics.
 Runs r20 to r28 worked in ``build/rdn_compact`` one after the other, as
 ``flow/levels/rdn_compact.mk`` changed. Runs r29 to r32 ran side by side in
 folders of their own, each one change away from run r28, given on make's
-command line. No derivative has been detail-routed.
+command line. Runs r21 to r27 ran on edits of the settings and keep-out
+files that were committed later or dropped, so runs/runs.csv gives the
+last commit before each run, and the table says what each one had.
 
 .. table:: Global-route overflow after 30 rounds (tracks)
 
@@ -78,10 +80,73 @@ with release 1.0's tree (runs r20, r22, r24 and r30). Its tree repair adds
 and -1.9 to -2.5 ns of hold on scan paths into the register file for the
 post-route ECO.
 
+Run r32 after global routing
+----------------------------
+
+Run r32 went on to detailed routing in its own folder, as the first
+floorplan that passed the router's congestion check. It missed the setup
+criterion at global route (-0.477 ns on 12 endpoints of the detail path,
+TNS -1.424 ns, with the step's repair off), which the post-route ECO is
+there to close, and was routed on that basis.
+
+- Detailed routing ended with no violation after the antenna repair rounds
+  (34 antenna faults after the first pass, then 32, 4, 1 and 0 violations).
+- Track use on the routed database (``scripts/track_use.tcl``): band peak
+  610 of 974 tracks per cut (63%), north outer channel 56 of 108 (52%),
+  south 58 of 113 (51%), bus channel 76% in its south row, the other column
+  channels 30 to 71%.
+- On sign-off's extraction at ss, setup was -0.119 ns before the ECO,
+  +0.104 ns after its first setup round (91 cells) and +0.112 ns after the
+  second (32 cells).
+- ``signoff run --only slack,electrical,clocks`` on the database after the
+  setup rounds:
+
+::
+
+  FAIL  electrical   13 of 19 items passed
+        fail slew/func/ss_100C_1v60: 863 pins over; worst u_linebuf/bank_macro[3].u_bank/u_macro/din0[19]
+        2.502 ns (at most 0.5), u_linebuf/bank_macro[2].u_bank/u_macro/din0[2] 2.08 ns (at most 0.5)
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       13 of 13 items passed
+  figures: period_ns=12.12 setup_slack_ns=0.14377 hold_slack_ns=0.069426
+
+The slew misses lie on the write data of the group B macros, whose wires
+run from the band around the macros to the write edges. The global-route
+step's repair, which would have buffered them on the routed lengths, was
+off. The ECO's two slew rounds follow the setup rounds. In run r18 the
+first slew round started from 58 misses, here from 863, and its first round
+added 224 cells. They, the hold round,
+the final layout, the full ``signoff run`` and the own checks had not ended
+when this work stopped.
+
+Against release 1.0
+-------------------
+
+Release 1.0's figures are run r19's (equal to run r18's). The derivative's
+are run r32's, on its routed database before the post-route ECO unless the
+row says otherwise. Power, IR drop and the final DRC need the final layout,
+which run r32 had not reached.
+
+==========================================  ==============  ====================
+figure                                      release 1.0     derivative (r32)
+==========================================  ==============  ====================
+die area (um2)                              6,839,543       4,991,561
+utilization, cells, taps and macros         50.0%           67.3%
+cells over the area outside the macros      12.3%           21.2%
+routed wire length (um)                     2,306,805       2,176,488
+global-route overflow (tracks)              0               0
+WNS at ss, sign-off extraction (ns)         +0.412 (final)  -0.119 routed, +0.144 after setup rounds
+TNS at ss (ns)                              0 (final)       0 after setup rounds
+hold at ff (ns)                             +0.131 (final)  +0.069 after setup rounds
+DRC                                         clean (final)   detailed route clean, final not built
+power at the workload                       88.6 mW (est.)  not measured
+IR drop VDD / VSS (mV)                      0.345 / 0.233   not measured
+==========================================  ==============  ====================
+
 Not done
 --------
 
-No derivative has been detail-routed, signed off or checked by the own
-checks past placement. Revision B of the derivative has not been built.
+No derivative has been signed off or checked by the own checks past
+placement. Revision B of the derivative has not been built.
 The floorplan check (``make LEVEL=rdn_compact ci-floorplan``) passed on the
 placements of runs r20 and r22 (13 and 14 checks).

@@ -30,3 +30,4 @@ r29,46c7da4,global route (rdn_compact),,,,69,,,r20_r32_compact_floorplan.rst
 r30,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
 r31,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
 r32,169c647,global route (rdn_compact),-0.477,-1.424,,0,,,r20_r32_compact_floorplan.rst
+r32,169c647,routed and ECO setup rounds (rdn_compact),0.144,0,0.069,0,0,444170,r20_r32_compact_floorplan.rst

@@ -13,42 +13,75 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![routed layout](runs/layout.png)
 
+![compact derivative after the clock tree, run r32](runs/layout_compact.png)
+
+A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
+and targets in a die of at most 5.0 mm2 (3,692.42 x 1,351.84 um), and
+`rdn_compact_revb` applies revision B to it by the same ECO. Its settings
+are in `flow/levels/rdn_compact.mk` and its floorplan in
+doc/floorplan_compact.rst.
+
 ## Status
 
-Both revisions are **signed off** by run r18 (runs/r18_clean_checkout.rst):
-one `make signoff` on a fresh clone of commit e85a7c6 with `build/` on an
-empty folder gave `SIGNOFF PASS rdn` and `SIGNOFF PASS rdn_revb`, and every
-own check of both revisions passed. It rebuilt revision A to GDS in
-88 minutes and revision B by the scripted ECO. Figures on paths through
-the SRAMs, the power and the IR drop rest on the SRAMs' typical-only model
-and are estimates.
+| level | verdict | run | figures |
+|---|---|---|---|
+| `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
+| `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
+| `rdn_compact` | **not signed off** | r20 to r32 (runs/r20_r32_compact_floorplan.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r32 at global route: no overflow, band peak 63%, pixel input +0.221 ns, setup -0.477 ns; routed without DRC violations; on sign-off's extraction setup -0.119 ns at ss before the post-route ECO, +0.144 ns after its setup rounds, with 863 slew misses left for its slew rounds |
+| `rdn_compact_revb` | **not signed off**: waits for `rdn_compact`'s routed database | none | none |
+
+Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
+`make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
+rdn` and `SIGNOFF PASS rdn_revb` with every own check passing. Run r19
+(runs/r19_release_rebuild.rst) rebuilt release 1.0 from a fresh clone of
+commit f5a2036, which added the derivative's levels, and every database
+came out byte for byte equal to run r18's (`routed.odb` 0a952af0...,
+`final.odb` 21c897bc..., revision B's `final.odb` 0e92ed0e...), with both
+levels again `SIGNOFF PASS`. Figures on paths through the SRAMs, the power
+and the IR drop rest on the SRAMs' typical-only model and are estimates.
 
 - Revision A: `SIGNOFF PASS rdn`, 30 passed. Setup +0.412 ns at ss, hold
   +0.131 ns at ff, no slew, capacitance or fanout miss (worst 0.450 ns and
   22.7 fF), DRC and LVS clean, mutants 29 of 30 (control 20 of 20). Scan
   shift 9 of 9; macro clock ports -131 to +224 ps of the register mean at
   ss (bound 500), worst macro clock pin 136 ps at tt.
-- Revision B, the ECO of commit e22bb21 on run r18's revision A database:
+- Revision B, the ECO of commit e22bb21 on revision A's database:
   `SIGNOFF PASS rdn_revb`, 31 passed, frozen and the cell goals included.
   The ECO added 43 cells, moved none and removed 26 crossbar gates, all
   inside the ECO region and the macro channels, and rerouted 73 nets. Setup
   +0.402 ns, hold +0.131 ns. Its netlist shifts through every chain.
-- The flow repeats exactly. Two clean runs of commit 77939c5 (r16 and r17,
-  runs/r16_r17_repeat_runs.rst) built byte-identical databases from
-  placement to both final layouts, and run r18 built the same ones again.
-  The record was renewed from run r17.
-- `signoff run --release` fails at both levels on `mutants` alone: the main
-  testbench by itself catches 24 of 30 (bar 26), because the white-box
-  bench does not count at a release. None of the six survivors showed a
-  port difference in simulation (runs/release_r17.rst, on run r17's
-  databases), so release 1.0 is delivered signed off but without a passing
-  release run.
+- The flow repeats exactly: runs r16 to r19 built byte-identical databases.
+- `signoff run --release` fails at both levels of release 1.0 on `mutants`
+  alone: the main testbench by itself catches 24 of 30 (bar 26), because
+  the white-box bench does not count at a release (runs/release_r17.rst).
+- The compact derivative is not signed off. Thirteen floorplans were
+  judged at global route (runs r20 to r32). Run r32 (outer channels of
+  45 um, band 414 um, logic kept off the read-edge rows, the bus channel
+  column and the north outer channel, the unpacker by the west pins, the
+  clock trunk, no repair inside the global-route step) routed without
+  overflow, with the band's peak at 63% of its tracks and the pixel input
+  path at +0.221 ns, and missed setup by 0.477 ns on 12 endpoints of the
+  detail path, which the post-route ECO is meant to close.
+  Run r32 was then detail-routed without violations (after antenna repair)
+  and extracted by sign-off: setup -0.119 ns at ss before the post-route
+  ECO and +0.112 ns after its two setup rounds (91 and 32 cells). The slew
+  and hold rounds, the final layout, `signoff run` and the own checks of
+  `rdn_compact`, and all of `rdn_compact_revb`, had not finished when this
+  work ended, so neither derivative level is signed off. A partial
+  `signoff run --only slack,electrical,clocks` on the database after the
+  setup rounds passed `slack` (setup +0.144 ns, hold +0.069 ns, every mode
+  and corner) and `clocks`, and failed `electrical` on 863 pins over the
+  0.5 ns slew limit at ss, led by the write data pins of banks 2 and 3
+  (`din0`, up to 2.50 ns), which the ECO's slew rounds that follow are
+  there to repair.
 
-**RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. The outline
-is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
-1,852.32 um (6,839,543 um2), which the locked `die_area_um2` goal checks.
+**RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
+outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
+1,852.32 um (6,839,543 um2), and the derivative's at a core of 3,681.38 x
+1,340.96 um in a die of 3,692.42 x 1,351.84 um (4,991,561 um2). The locked
+`die_area_um2` goal of each level checks its own.
 
-### Revision A against the targets (run r18)
+### Release 1.0, revision A against the targets (run r18)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -72,7 +105,7 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | mutants | 85% (control 70%) | 29 of 30, control 20 of 20 (24 of 30 with the main bench alone, as at a release) | sign-off `mutants` |
 | power | | 88.6 mW (estimate) | sign-off `power` |
 
-### Revision B against the targets (run r18)
+### Release 1.0, revision B against the targets (run r18)
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -94,6 +127,11 @@ is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
+| `rdn_compact` sign-off | not signed off (run r32, see Status) | the floorplan took thirteen runs to pass global routing, and the run that passed it was not finished within this work |
+| `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
+| release 1.1 | no clean-checkout `make signoff` of the four levels yet; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
+| clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
+| wire model on the derivative | not checked against sign-off's extraction | needs the derivative's routed database |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
 whose databases equal run r18's.
@@ -110,12 +148,14 @@ NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, the flow through placement, `signoff run --early` on the placed database, the floorplan check and a scan shift on the placed netlist |
-| `make signoff` | the whole flow from a clean checkout to GDS with the post-route ECO, `signoff run signoff/rdn.toml`, the project's own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/rdn_revb.toml`, its channel check and its scan shift |
+| `make ci` | the test command: model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, the flow through placement of both outlines side by side, `signoff run --early` and the floorplan check on each placed database, and a scan shift on `rdn`'s placed netlist |
+| `make signoff` | every level from a clean checkout, the two outlines side by side (each writes `build/signoff_LEVEL.log`): the flow to GDS with the post-route ECO, `signoff run signoff/LEVEL.toml`, the own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/LEVEL_revb.toml`, its channel check and its scan shift |
+| `make LEVEL=rdn_compact TARGET` | any target below on the compact derivative, in `build/rdn_compact` (revision B in `build/rdn_compact_revb`); without `LEVEL` the target works on `rdn` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each runs again only when the content of its inputs changes |
+| `make global-route` | global routing alone after the tree, judged: overflow, the band's peak use per cut (at most 80% of its derated tracks), setup at ss and the pixel input path (at least +0.2 ns) on global-route parasitics |
 | `make revb-bench`, `revb-edges`, `revb-layout` | revision B: the bench on the patched copy, the edge cases against both revisions, and the layout ECO |
-| `make handoff` | both revisions' views: GDS, database, netlists, abstract LEF, SPEF and a timing model per corner, the SDC per mode, and sign-off's timing and IR reports |
-| `make picture` | runs/layout.png, the cells coloured by unit |
+| `make handoff` | the views of every level: GDS, database, netlists, abstract LEF, SPEF and a timing model per corner, the SDC per mode, and sign-off's timing and IR reports |
+| `make picture` | runs/layout.png (runs/layout_compact.png with `LEVEL=rdn_compact`), the cells coloured by unit |
 | `make bench`, `make whitebox`, `make xprop` | the testbench runs, the white-box runs and the four-state reset check |
 | `make cases`, `make model-check` | regenerate the bench's cases from the reference model, and check the model |
 
@@ -130,7 +170,7 @@ NumPy.
 | `model/` | the bit-exact reference model, the case generator and its checks |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
 | `tests/unit/`, `tests/xprop/` | unit benches and the four-state check |
-| `flow/` | constraints by mode, the Tcl flow on OpenROAD-flow-scripts, the post-route ECO and the revision B ECO |
+| `flow/` | constraints by mode, the Tcl flow on OpenROAD-flow-scripts, the post-route ECO and the revision B ECO; `flow/levels/` holds the derivative's settings |
 | `eco/` | revision B: the RTL and test patches and the make rules that apply them to a copy |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
