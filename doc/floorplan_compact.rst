@@ -389,3 +389,33 @@ setup went from -0.119 ns before the post-route ECO to +0.144 ns after the
 ECO's setup rounds, with hold at +0.069 ns. It then still had 863 pins over
 the 0.5 ns slew limit at ss, on the write data of the group B macros, for
 the ECO's slew rounds (runs/r20_r32_compact_floorplan.rst).
+
+Wire model
+----------
+
+The flow's unit RC per layer (``flow/layer_rc.tcl``) was fitted to
+sign-off's extraction on release 1.0 (run r06). ``scripts/correlate_rc.tcl``
+fitted it again on the derivative, on run r32's database after the ECO's
+setup rounds and sign-off's extraction of it, with 398 sampled nets (60
+mostly on each of met1 to met4, the 80 longest and three named ones).
+
+======================  ======  ======  ======  ======
+unit RC                 met1    met2    met3    met4
+======================  ======  ======  ======  ======
+C, flow (fF/um)         0.167   0.143   0.167   0.176
+C, r32 fit (fF/um)      0.161   0.158   0.188   0.185
+R, flow (ohm/um)        1.665   1.665   0.232   0.232
+R, r32 fit (ohm/um)     1.664   1.666   0.233   0.233
+======================  ======  ======  ======  ======
+
+Resistance matches within 1%, via3 included (3.27 against 3.29 ohm a
+cut). Capacitance moves by -3 to +13% per layer, inside the fit's own
+spread (90% of the sampled nets between 0.83 and 1.27 of extraction, rms
+residual 14.7 fF), so the layer values are not fitted again. The wire
+classes of the placement estimate differ more: the derivative's sample
+gives 0.327 fF/um and 2.06 ohm/um per Steiner um for signal wires, against
+the flow's 0.180 and 1.07, because its routes run longer against their
+Steiner length. That fit was not taken into the flow, since it comes from a
+database in the middle of the ECO, and it is an open item. The generator
+refused to write its file header for this database, which lies outside the
+checkout's build folder, so the fit's file was not written.

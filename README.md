@@ -131,7 +131,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
 | release 1.1 | no clean-checkout `make signoff` of the four levels yet; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
 | clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
-| wire model on the derivative | not checked against sign-off's extraction | needs the derivative's routed database |
+| wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's and was not taken in | the fit was made on a database in the middle of the ECO (floorplan note of the derivative, wire model) |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
 whose databases equal run r18's.
