@@ -54,8 +54,8 @@ and the IR drop rest on the SRAMs' typical-only model and are estimates.
 - `signoff run --release` fails at both levels of release 1.0 on `mutants`
   alone: the main testbench by itself catches 24 of 30 (bar 26), because
   the white-box bench does not count at a release (runs/release_r17.rst).
-- The compact derivative is not signed off. Thirteen floorplans were
-  judged at global route (runs r20 to r32). Run r32 (outer channels of
+- The compact derivative is not signed off. Thirteen runs judged its
+  floorplans at global route (runs r20 to r32). Run r32 (outer channels of
   45 um, band 414 um, logic kept off the read-edge rows, the bus channel
   column and the north outer channel, the unpacker by the west pins, the
   clock trunk, no repair inside the global-route step) routed without
@@ -64,7 +64,8 @@ and the IR drop rest on the SRAMs' typical-only model and are estimates.
   detail path, which the post-route ECO is meant to close.
   Run r32 was then detail-routed without violations (after antenna repair)
   and extracted by sign-off: setup -0.119 ns at ss before the post-route
-  ECO and +0.112 ns after its two setup rounds (91 and 32 cells). The slew
+  ECO and +0.112 ns in the ECO's own timing after its two setup rounds (91
+  and 32 cells). The slew
   and hold rounds, the final layout, `signoff run` and the own checks of
   `rdn_compact`, and all of `rdn_compact_revb`, had not finished when this
   work ended, so neither derivative level is signed off. A partial
