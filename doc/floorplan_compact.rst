@@ -387,8 +387,12 @@ such paths on sign-off's extraction, and run r32 was routed on that basis.
 Routed, run r32 had no DRC violation, and on sign-off's extraction its
 setup went from -0.119 ns before the post-route ECO to +0.144 ns after the
 ECO's setup rounds, with hold at +0.069 ns. It then still had 863 pins over
-the 0.5 ns slew limit at ss, on the write data of the group B macros, for
-the ECO's slew rounds (runs/r20_r32_compact_floorplan.rst).
+the 0.5 ns slew limit at ss, on the write data of the group B macros, and
+the ECO's first slew round, after adding 224 cells, stopped in its
+incremental global route with GRT-0232 (runs/r20_r32_compact_floorplan.rst).
+The global-route step's repair, which run r32 left out, is where those
+wires would have been buffered, so the derivative needs that repair in a
+form that its incremental route can carry before it can be signed off.
 
 Wire model
 ----------

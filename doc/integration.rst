@@ -124,7 +124,7 @@ insertion is shorter. At the tree stage of run r32, on placement
 estimates, the balancing target was 3.23 ns at ss, against 5.43 to 5.79 ns
 for release 1.0's tree on either outline. The routed figures per corner, to
 which the chip's clock must be brought early, are not yet measured, because
-the derivative has not been routed.
+the derivative has no final layout yet.
 
 Hand-off
 --------

@@ -12,15 +12,16 @@ Status
 
 Release 1.1 is **not released**. Release 1.0's levels are signed off and
 rebuild byte for byte (run r19). The derivative has a floorplan that passes
-its global-route judgement except for setup, which the post-route ECO is
-meant to close, and it has not yet been signed off.
+its global-route judgement except for setup (run r32), and was detail-routed
+without DRC violations, but its post-route ECO stopped with GRT-0232 in the
+first slew round, so it has not been signed off.
 
 ======================  ==============================  =========================================
 level                   verdict                         run
 ======================  ==============================  =========================================
 ``rdn``                 SIGNOFF PASS, 30 passed         r18, rebuilt identically by r19
 ``rdn_revb``            SIGNOFF PASS, 31 passed         r18, rebuilt identically by r19
-``rdn_compact``         not signed off                  r32, routed; ECO and sign-off unfinished
+``rdn_compact``         not signed off                  r32, routed; its ECO stopped (GRT-0232)
 ``rdn_compact_revb``    not built                       none
 ======================  ==============================  =========================================
 
@@ -50,6 +51,9 @@ What changed
 Open items
 ----------
 
+- The derivative's post-route ECO: its first slew round stopped with
+  GRT-0232 on run r32, after 863 slew misses on the group B write data that
+  the skipped global-route repair would have buffered.
 - The derivative's sign-off at both levels, its hand-off views and the
   clean-checkout ``make signoff`` of all four levels (the release run).
 - Release 1.0's open items stand: the release bar for mutants (24 of 30

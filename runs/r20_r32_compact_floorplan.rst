@@ -114,10 +114,14 @@ The slew misses lie on the write data of the group B macros, whose wires
 run from the band around the macros to the write edges. The global-route
 step's repair, which would have buffered them on the routed lengths, was
 off. The ECO's two slew rounds follow the setup rounds. In run r18 the
-first slew round started from 58 misses, here from 863, and its first round
-added 224 cells. They, the hold round,
-the final layout, the full ``signoff run`` and the own checks had not ended
-when this work stopped.
+first slew round started from 58 misses, here from 863. Its first round
+buffered the derivative's nets with 224 cells (9 macro clock pins given a
+near driver among them), and its incremental global route then stopped
+with GRT-0232 (congestion too high), so the ECO failed there. The hold
+round, the final layout, the full ``signoff run`` and the own checks were
+not reached. The group B write data must be buffered before detailed
+routing, on the routed lengths, in a way that global routing can carry;
+that is the next step for the derivative.
 
 Against release 1.0
 -------------------

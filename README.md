@@ -27,7 +27,7 @@ doc/floorplan_compact.rst.
 |---|---|---|---|
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
-| `rdn_compact` | **not signed off** | r20 to r32 (runs/r20_r32_compact_floorplan.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r32 at global route: no overflow, band peak 63%, pixel input +0.221 ns, setup -0.477 ns; routed without DRC violations; on sign-off's extraction setup -0.119 ns at ss before the post-route ECO, +0.144 ns after its setup rounds, with 863 slew misses left for its slew rounds |
+| `rdn_compact` | **not signed off** | r20 to r32 (runs/r20_r32_compact_floorplan.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r32 at global route: no overflow, band peak 63%, pixel input +0.221 ns, setup -0.477 ns; routed without DRC violations; on sign-off's extraction setup -0.119 ns at ss before the post-route ECO, +0.144 ns after its setup rounds, with 863 slew misses, whose first ECO slew round (224 cells) then stopped with GRT-0232 |
 | `rdn_compact_revb` | **not signed off**: waits for `rdn_compact`'s routed database | none | none |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
@@ -65,16 +65,16 @@ and the IR drop rest on the SRAMs' typical-only model and are estimates.
   Run r32 was then detail-routed without violations (after antenna repair)
   and extracted by sign-off: setup -0.119 ns at ss before the post-route
   ECO and +0.112 ns in the ECO's own timing after its two setup rounds (91
-  and 32 cells). The slew
-  and hold rounds, the final layout, `signoff run` and the own checks of
-  `rdn_compact`, and all of `rdn_compact_revb`, had not finished when this
-  work ended, so neither derivative level is signed off. A partial
+  and 32 cells). The final layout, `signoff run` and the own checks of
+  `rdn_compact`, and all of `rdn_compact_revb`, were not reached, so
+  neither derivative level is signed off. A partial
   `signoff run --only slack,electrical,clocks` on the database after the
   setup rounds passed `slack` (setup +0.144 ns, hold +0.069 ns, every mode
   and corner) and `clocks`, and failed `electrical` on 863 pins over the
   0.5 ns slew limit at ss, led by the write data pins of banks 2 and 3
-  (`din0`, up to 2.50 ns), which the ECO's slew rounds that follow are
-  there to repair.
+  (`din0`, up to 2.50 ns). The ECO's first slew round then added 224
+  cells, and its incremental global route stopped with GRT-0232
+  (congestion too high), so run r32 ended there, without a final layout.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -128,7 +128,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | not signed off (run r32, see Status) | the floorplan took thirteen runs to pass global routing, and the run that passed it was not finished within this work |
+| `rdn_compact` sign-off | not signed off (run r32, see Status) | the floorplan took thirteen runs to pass global routing; run r32's post-route ECO stopped with GRT-0232 in its first slew round, repairing 863 slew misses on the group B write data that the skipped global-route repair would have buffered |
 | `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
 | release 1.1 | no clean-checkout `make signoff` of the four levels yet; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
 | clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
