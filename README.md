@@ -130,7 +130,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | `rdn_compact` sign-off | not signed off (run r32, see Status) | the floorplan took thirteen runs to pass global routing; run r32's post-route ECO stopped with GRT-0232 in its first slew round, repairing 863 slew misses on the group B write data that the skipped global-route repair would have buffered |
 | `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
-| release 1.1 | no clean-checkout `make signoff` of the four levels yet; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
+| release 1.1 | no clean-checkout `make signoff` of the four levels yet, and from this commit it would fail at `rdn_compact`'s post-route ECO as run r32 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
 | clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's and was not taken in | the fit was made on a database in the middle of the ECO (floorplan note of the derivative, wire model) |
 
