@@ -76,6 +76,7 @@ endef
 # its settings file that of the floorplan.
 PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
 CTS_HOOKS := POST_CTS_TCL
+ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 level_hooks = $(foreach name,$(1),$(if $(filter $(name),$(LEVEL_NAMES)),$($(name))))
 
 $(STAMPS)/views.hash: FORCE
@@ -105,7 +106,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,cts.mk cts.tcl pre_cts.tcl bank_gates.tcl balance.tcl place.tcl) $(call level_hooks,$(CTS_HOOKS)))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl) $(call level_hooks,$(ROUTE_HOOKS)))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/$(SIGNOFF_CONFIG))
@@ -218,10 +219,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	touch $@
 
 # Global route alone, to judge a floorplan before detailed routing: no
-# overflow, the band's peak use per vertical cut within BAND_USE_PCT of its
-# derated horizontal tracks, setup met at ss in the functional mode and the
-# pixel input path with at least 0.2 ns, on global-route parasitics. A
-# failed route is judged too, on the database that the router left.
+# overflow in the main route or in a level's repairs after it, the band's
+# peak use per vertical cut within BAND_USE_PCT of its derated horizontal
+# tracks, setup met at ss in the functional mode and the pixel input path
+# with at least 0.2 ns, on global-route parasitics. A failed route is judged
+# too, on the database that the router left.
 BAND_USE_PCT := 80
 .PHONY: global-route
 global-route: $(STAMPS)/cts.done
@@ -234,6 +236,8 @@ global-route: $(STAMPS)/cts.done
 	if [ -z "$$overflow" ]; then echo "FAIL: global-route overflow (no congestion report in the log)"; failed=1; \
 	elif [ "$$overflow" -ne 0 ]; then echo "FAIL: global-route overflow ($$overflow tracks)"; failed=1; \
 	else echo "PASS: global-route overflow (0 tracks)"; fi; \
+	if grep -E '^global-route repair: .* lists [1-9]' $(BUILD)/global_route.log; then \
+	  echo "FAIL: global-route overflow after the level's repairs"; failed=1; fi; \
 	RDN_ODB=$(BUILD)/global_routed.odb RDN_GUIDES=odb RDN_BAND_USE_PCT=$(BAND_USE_PCT) \
 	  RDN_REPORT=$(BUILD)/global_route_tracks.txt $(OPENROAD) $(ROOT)/scripts/track_use.tcl \
 	  | tail -n 1 || failed=1; \

@@ -149,13 +149,16 @@ project scripts.
        about 2,160 in release 1.0, while every west-to-east bus keeps its
        full length.
      - high
-     - The derivative's band is sized by its horizontal tracks: 427.8 um
-       (1,007 tracks), with one 6.9 um tile taken from each outer channel.
-       It passes at global route with no overflow and a peak of at most 80%
-       of the derated tracks per vertical cut.
+     - The derivative's band is sized by its horizontal tracks. The
+       derivation gave 427.8 um (1,007 tracks), with one 6.9 um tile taken
+       from each outer channel; that outline kept overflowing at the read
+       edges (runs r22 to r29), so the derivative keeps release 1.0's 45 um
+       outer channels and a band of 414.0 um (974 tracks). It passes at
+       global route with no overflow and a peak of at most 80% of the
+       derated tracks per vertical cut.
      - ``scripts/track_use.tcl`` on run r18 (band peak 737 of 2,159 at
        global route) and on the derivative's global route (runs r20 to
-       r32; run r32: peak 610 of 974, no overflow)
+       r40; run r32: peak 610 of 974, run r40: 611, no overflow)
    * - C2
      - The pixel input path (``s_axis_tvalid`` to the unpacker's gate
        enable, +0.412 ns at ss in release 1.0 over about 1.3 mm) has no
@@ -169,7 +172,8 @@ project scripts.
        placer's order, at the resizer step.
      - the region rebuilt on run r18's placement (1,675 tracks moved to the
        corner, 0 spread); the path's slack at global route of the
-       derivative (run r32: +0.221 ns at ss)
+       derivative (run r32: +0.221 ns at ss; run r40, after the repairs at
+       global route: +0.276 ns)
    * - C3
      - The floorplan settings are hashed into ``rdn``'s stages, so a
        per-level edit reruns release 1.0 and can change its databases.

@@ -373,7 +373,7 @@ run   floorplan                                                   overflow
 r20   outer channels 45 um, release 1.0's flow                    52
 r22   outer 40 um, soft read-edge strips, unpacker by the pins    42
 r28   r22 with the trunk and both north keep-outs                 31
-r31   r28 at outer 45 um                                          0, then GRT-0232 in the step's repair
+r31   r28 at outer 45 um                                          0, then GRT-0232 in the step's antennas
 r32   r31 without the global-route step's repair                  0
 ====  ==========================================================  ========
 
@@ -387,12 +387,61 @@ such paths on sign-off's extraction, and run r32 was routed on that basis.
 Routed, run r32 had no DRC violation, and on sign-off's extraction its
 setup went from -0.119 ns before the post-route ECO to +0.144 ns after the
 ECO's setup rounds, with hold at +0.069 ns. It then still had 863 pins over
-the 0.5 ns slew limit at ss, on the write data of the group B macros, and
-the ECO's first slew round, after adding 224 cells, stopped in its
+the 0.5 ns slew limit at ss, led by the write data of the group B macros,
+and the ECO's first slew round, after adding 224 cells, stopped in its
 incremental global route with GRT-0232 (runs/r20_r32_compact_floorplan.rst).
-The global-route step's repair, which run r32 left out, is where those
-wires would have been buffered, so the derivative needs that repair in a
-form that its incremental route can carry before it can be signed off.
+
+Repairs at global route
+-----------------------
+
+Release 1.0 repairs slew, capacitance and timing on global-route
+parasitics inside the global-route step, and the step then reroutes the
+changed nets incrementally and repairs antennas. Runs r33 to r40
+(runs/r33_r40_compact_global_route_repair.rst) found what stops that on the
+derivative:
+
+- The repair itself routes: on run r32's tree-stage database repair_design
+  buffers 293 nets (733 slew misses against the 0.4 ns that the 20% margin
+  sets) and repair_timing adds 82 hold buffers, and both incremental routes
+  end with no g-cell over capacity (runs r31, r33, r39). Run r31 stopped
+  after them, in the antenna repair, as runs r33 and r34 did: 592 to 1,182
+  diodes on the nets into the macros, whose incremental route left g-cells
+  over capacity.
+- An incremental route stops on any g-cell left over capacity, new or old,
+  unless it allows congestion (run r37), and repair_antennas takes that
+  setting as its own option, not from the last global route (run r39).
+- The g-cells that stay over capacity lie in the row from 469.2 to 476.1 um
+  that holds the south macros' read edge at 470.0 um, where a ``dout1`` pin
+  leaves the macro through a g-cell without vertical capacity. The main
+  route's result there turns on small changes elsewhere: with buffers
+  beside the far macro pins (run r36) 24 tracks stayed over at two such
+  g-cells, where run r32's placement had none.
+
+The derivative therefore skips the step's own repair and antenna rounds
+and runs the same repairs after the step (``flow/grt_repair.tcl``, the
+level's ``POST_GLOBAL_ROUTE_TCL``): repair_design and repair_timing with
+the flow's margins, each followed by legalization and an incremental route
+that allows congestion and says whether the router left g-cells over
+capacity, then release 1.0's antenna repair (five rounds at a 30% ratio
+margin) with congestion allowed too. What the router leaves over capacity
+goes to the detailed router, which sees the real tracks at the pins, and
+``make LEVEL=rdn_compact global-route`` fails the floorplan if a repair's
+route leaves any g-cell over. Run r40, on run r32's placement: no g-cell
+over capacity after either repair, the antenna repair down from 563
+violations to 5 in five rounds (1,549 diodes, 192 jumpers) and 2 nets over
+the rule without margin, left to the detailed route's repair, the band's peak at 611 of
+974 tracks (62.7%), the pixel input path at +0.276 ns, and setup at -0.115
+ns on 20 endpoints at ss, which the post-route ECO's setup rounds are there
+to close.
+
+Two other ways were tried and not kept. A buffer beside every macro input
+whose driver lies over 100 um away (403 inputs, run r36) removed only 17 of
+the 733 slew misses at global route, since most misses are not on macro
+pins, and changed the main route's result at the read edge. Placing with
+the wire model refitted on the derivative (run r35) put every net at 1.8
+times its capacitance to catch the long ones: 10,904 buffers during
+placement against 5,047, 69% utilization at the tree stage against 67%, and
+setup -0.182 ns there against +0.023 ns.
 
 Wire model
 ----------
@@ -419,7 +468,14 @@ residual 14.7 fF), so the layer values are not fitted again. The wire
 classes of the placement estimate differ more: the derivative's sample
 gives 0.327 fF/um and 2.06 ohm/um per Steiner um for signal wires, against
 the flow's 0.180 and 1.07, because its routes run longer against their
-Steiner length. That fit was not taken into the flow, since it comes from a
-database in the middle of the ECO, and it is an open item. The generator
-refused to write its file header for this database, which lies outside the
-checkout's build folder, so the fit's file was not written.
+Steiner length. The generator first refused to write its file header for
+this database, which lay outside the checkout's build folder; with the
+database and its extraction linked under ``build/rdn_compact_r32/`` it wrote
+the file (header: run r32, ``build/rdn_compact_r32/eco_setup.odb``, md5
+e771cb20...). Placing with that file (run r35) over-buffered: the 1.9
+factor fits the long nets of the sample, while over all nets of 10 fF or
+more the placement estimate is only 15% below extraction (median 0.89), so
+every short net was charged 1.8 times its capacitance. The derivative keeps
+release 1.0's model, and the long nets are repaired on global-route
+parasitics instead (Repairs at global route). The signal wire class stays
+an open item.

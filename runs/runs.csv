@@ -31,3 +31,11 @@ r30,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
 r31,46c7da4,global route (rdn_compact),,,,0,,,r20_r32_compact_floorplan.rst
 r32,169c647,global route (rdn_compact),-0.477,-1.424,,0,,,r20_r32_compact_floorplan.rst
 r32,169c647,routed and ECO setup rounds (rdn_compact),0.144,0,0.069,0,0,444170,r20_r32_compact_floorplan.rst
+r33,8d44aa5,global route with the step's repair (rdn_compact),,,,0,,,r33_r40_compact_global_route_repair.rst
+r34,8d44aa5,global route with the step's repair (rdn_compact),,,,0,,,r33_r40_compact_global_route_repair.rst
+r35,8d44aa5,tree stage with a refitted wire model (rdn_compact),-0.182,,0.141,,,,r33_r40_compact_global_route_repair.rst
+r36,8d44aa5,global route with far macro pins buffered (rdn_compact),,,,24,,,r33_r40_compact_global_route_repair.rst
+r37,8d44aa5,global route allowing congestion (rdn_compact),,,,24,,,r33_r40_compact_global_route_repair.rst
+r38,8d44aa5,global route with lower layer adjustments (rdn_compact),,,,10,,,r33_r40_compact_global_route_repair.rst
+r39,8d44aa5,global route with repairs after the step (rdn_compact),,,,0,,,r33_r40_compact_global_route_repair.rst
+r40,8d44aa5,global route with repairs after the step (rdn_compact),-0.115,-1.230,,0,,,r33_r40_compact_global_route_repair.rst

@@ -24,10 +24,13 @@ export RDN_INPUT_GATE = u_unpack_gate/u_cell
 export RDN_INPUT_PORTS = s_axis_*
 export RDN_INPUT_FILL = 0.3
 
-# Global routing: no repair inside the step. Its repair's incremental route
-# stopped with GRT-0232 twice (runs r30 and r31), and the post-route ECO
-# repairs setup, slew and hold on sign-off's extraction.
+# Global routing: the step's own repair and antenna rounds are off, and
+# flow/grt_repair.tcl runs the same repairs after the step with congestion
+# allowed in their incremental routes, which stopped with GRT-0232 inside
+# the step (runs r31, r33 and r34).
 export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/grt_repair.tcl
 
 # Clock tree: the macro branches and unit gates off the root tree, the
 # unpacker's gate kept by the pixel pins

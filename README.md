@@ -27,7 +27,7 @@ doc/floorplan_compact.rst.
 |---|---|---|---|
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
-| `rdn_compact` | **not signed off** | r20 to r32 (runs/r20_r32_compact_floorplan.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r32 at global route: no overflow, band peak 63%, pixel input +0.221 ns, setup -0.477 ns; routed without DRC violations; on sign-off's extraction setup -0.119 ns at ss before the post-route ECO, +0.144 ns after its setup rounds, with 863 slew misses, whose first ECO slew round (224 cells) then stopped with GRT-0232 |
+| `rdn_compact` | **not signed off** | r20 to r40 (runs/r20_r32_compact_floorplan.rst, runs/r33_r40_compact_global_route_repair.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r40 at global route, with the repairs after the step: no overflow, band peak 62.7%, pixel input +0.276 ns, setup -0.115 ns; run r41 (`make LEVEL=rdn_compact final` from synthesis with this commit's settings) in progress |
 | `rdn_compact_revb` | **not signed off**: waits for `rdn_compact`'s routed database | none | none |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
@@ -59,22 +59,19 @@ and the IR drop rest on the SRAMs' typical-only model and are estimates.
   45 um, band 414 um, logic kept off the read-edge rows, the bus channel
   column and the north outer channel, the unpacker by the west pins, the
   clock trunk, no repair inside the global-route step) routed without
-  overflow, with the band's peak at 63% of its tracks and the pixel input
-  path at +0.221 ns, and missed setup by 0.477 ns on 12 endpoints of the
-  detail path, which the post-route ECO is meant to close.
-  Run r32 was then detail-routed without violations (after antenna repair)
-  and extracted by sign-off: setup -0.119 ns at ss before the post-route
-  ECO and +0.112 ns in the ECO's own timing after its two setup rounds (91
-  and 32 cells). The final layout, `signoff run` and the own checks of
-  `rdn_compact`, and all of `rdn_compact_revb`, were not reached, so
-  neither derivative level is signed off. A partial
-  `signoff run --only slack,electrical,clocks` on the database after the
-  setup rounds passed `slack` (setup +0.144 ns, hold +0.069 ns, every mode
-  and corner) and `clocks`, and failed `electrical` on 863 pins over the
-  0.5 ns slew limit at ss, led by the write data pins of banks 2 and 3
-  (`din0`, up to 2.50 ns). The ECO's first slew round then added 224
-  cells, and its incremental global route stopped with GRT-0232
-  (congestion too high), so run r32 ended there, without a final layout.
+  overflow, was detail-routed without violations, and reached setup
+  +0.144 ns and hold +0.069 ns on sign-off's extraction after the post-route
+  ECO's setup rounds, but left 863 pins over the 0.5 ns slew limit, and the
+  ECO's first slew round stopped with GRT-0232.
+  Runs r33 to r40 found why the global-route step's own repair could not be
+  used: the repair routes, and the antenna repair after it (600 to 1,200
+  diodes) left g-cells over capacity at the south read edge, on which every
+  later incremental route stops. The derivative now runs the same repairs
+  after the step with congestion allowed in their routes
+  (`flow/grt_repair.tcl`). Run r40 with it: no g-cell over capacity after
+  the repairs, band peak 62.7%, pixel input +0.276 ns, setup -0.115 ns on
+  20 endpoints at ss on global-route parasitics, and detailed routing
+  ended with no violation before the router's antenna repair.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -128,11 +125,11 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | not signed off (run r32, see Status) | the floorplan took thirteen runs to pass global routing; run r32's post-route ECO stopped with GRT-0232 in its first slew round, repairing 863 slew misses on the group B write data that the skipped global-route repair would have buffered |
+| `rdn_compact` sign-off | not signed off (see Status) | run r32's post-route ECO stopped with GRT-0232 on 863 slew misses that the skipped global-route repair would have buffered; the repairs now run after the global-route step (runs r33 to r40), and the full run r41 with them had not finished at this commit |
 | `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
 | release 1.1 | no clean-checkout `make signoff` of the four levels yet, and from this commit it would fail at `rdn_compact`'s post-route ECO as run r32 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
 | clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
-| wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's and was not taken in | the fit was made on a database in the middle of the ECO (floorplan note of the derivative, wire model) |
+| wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
 whose databases equal run r18's.
