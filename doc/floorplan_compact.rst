@@ -347,8 +347,27 @@ makes of the buffers, is part of the open global-route judgement below.
 
 Every unit gate is now clocked 0.9 to 1.4 ns after the pin at ss, while its
 registers see the clock at about 3.4 ns, so the enable of each gate has 2.1
-to 2.6 ns less than a full cycle. The figures per corner for the chip come
-from the routed database, which does not exist yet.
+to 2.6 ns less than a full cycle.
+
+Routed, on sign-off's extraction (run r41), the mean arrival at the
+registers is 3.14 ns at ss, 1.73 ns at tt and 1.15 ns at ff (release 1.0:
+5.74, 3.17 and 2.10 ns), so the aim of 3.5 ns at ss is met and the spread
+over the corners falls from 3.64 to 1.99 ns. The clock tree and gates hold
+654 cells against 2,138, and clock power at the workload is 9.9 mW against
+18.9 mW. The macro clock pins arrive from 3.12 to 3.63 ns at ss, and the
+east banks are late: bank 8 is 576 ps after the register mean (the own
+check allows 500), and the read capture registers of banks 6, 8 and 9 are
+clocked 525 to 712 ps before their macro's ``clk1``. The trunk also left
+104 pins over the 0.5 ns slew limit at ss on sign-off's extraction: the
+branch buffers at the band's centre drive taps and bank gates up to 1.8 mm
+away on one wire each (up to 1.0 ns), which the placement estimate let
+pass, and the post-route ECO, which leaves clock nets alone except to move
+a macro clock pin's buffer beside the pin, left each bank gate driving the
+whole way to its write clock pin (0.60 to 0.66 ns). ``flow/clock_trunk.tcl``
+therefore now puts a repeater of the trunk cell every 500 um on a trunk
+wire (``RDN_TRUNK_REACH_UM``) and a second buffer beside each write clock
+pin, so that the ECO has no pin buffer to move; at the tree stage that gave
+22 repeaters on 14 nets. It has not yet been run through to sign-off.
 
 Global route
 ------------

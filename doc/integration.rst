@@ -120,11 +120,21 @@ band. The met5 straps keep their 1.6 um width and 27.2 um pitch.
 
 The derivative's tree hangs the macro branches and the unit gates off the
 clock input (floorplan note of the derivative, clock tree), so its clock
-insertion is shorter. At the tree stage of run r32, on placement
-estimates, the balancing target was 3.23 ns at ss, against 5.43 to 5.79 ns
-for release 1.0's tree on either outline. The routed figures per corner, to
-which the chip's clock must be brought early, are not yet measured, because
-the derivative has no final layout yet.
+insertion is shorter. On run r41's final layout and sign-off's extraction,
+the mean clock arrival at the registers after the ``clk`` pin is:
+
+======  ===============  ===============
+corner  ``rdn`` (r19)    ``rdn_compact`` (r41)
+======  ===============  ===============
+ss      5.74 ns          3.14 ns
+tt      3.17 ns          1.73 ns
+ff      2.10 ns          1.15 ns
+======  ===============  ===============
+
+The chip brings ``clk`` early by these amounts; across corners they differ
+by 1.99 ns, against 3.64 ns for release 1.0. ``axil_clk`` arrives 3.32,
+1.82 and 1.20 ns after its pin. Run r41 is not signed off (slew on the
+clock trunk), so these figures may move with the trunk's repair.
 
 Hand-off
 --------

@@ -20,6 +20,7 @@ set ::tap_box [trunk_setting TAP_BOX 500.0]
 set ::branch_size [trunk_setting BRANCH_SIZE 6]
 set ::branch_box [trunk_setting BRANCH_BOX 1200.0]
 set ::bank_reach [trunk_setting BANK_REACH 500.0]
+set ::trunk_reach [trunk_setting REACH 500.0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -342,6 +343,28 @@ foreach key [lsort -integer [dict keys $columns]] {
 # sits at the macro's far corner, 0.7 mm from the gate, and a buffer at the
 # gate left it 297 ps of slew at tt on the placement estimate, so its buffer
 # stands on the macro's edge to the band, straight below or above the pin.
+# From there the pin still saw 0.21 to 0.26 ns at ss on sign-off's
+# extraction (run r41), over the post-route ECO's 0.2 ns bound, and the ECO
+# then moved that buffer beside the pin, which left the bank gate driving
+# the whole way (0.60 to 0.66 ns at its output, over the 0.5 ns limit). So
+# a second buffer stands beside the pin, just outside the macro edge
+# nearest to it.
+proc beside_pin {sink} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [pin_xy $sink] x y
+  set box [[$sink getInst] getBBox]
+  set gap 5.0
+  set distances [dict create \
+    west [expr {$x - [$box xMin] / double($dbu)}] east [expr {[$box xMax] / double($dbu) - $x}] \
+    south [expr {$y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -real $distances] 0] {
+    west {set x [expr {[$box xMin] / double($dbu) - $gap}]}
+    east {set x [expr {[$box xMax] / double($dbu) + $gap}]}
+    south {set y [expr {[$box yMin] / double($dbu) - $gap}]}
+    north {set y [expr {[$box yMax] / double($dbu) + $gap}]}
+  }
+  return [list $x $y]
+}
 set index 0
 foreach bank $bank_gates {
   set gated [[$bank findITerm GCLK] getNet]
@@ -366,13 +389,17 @@ foreach bank $bank_gates {
     lassign [pin_xy $sink] x y
     set box [[$sink getInst] getBBox]
     set edge [expr {([$box yMin] + [$box yMax]) / 2 > $die_middle ? [$box yMin] : [$box yMax]}]
-    if {abs($x - $gate_pin_x) + abs($y - $gate_pin_y) > $::bank_reach} {
+    set far [expr {abs($x - $gate_pin_x) + abs($y - $gate_pin_y) > $::bank_reach}]
+    if {$far} {
       set y [expr {$edge / double($dbu)}]
     } else {
       set x $gate_pin_x
       set y $gate_pin_y
     }
     set macro_net [trunk_buffer trunk_bank_$index $x $y $gated]
+    if {$far} {
+      set macro_net [trunk_buffer trunk_bank_${index}_pin {*}[beside_pin $sink] $macro_net]
+    }
     $sink connect $macro_net
     incr index
   }
@@ -390,6 +417,65 @@ foreach name $rebuilt_gates {
   rebuild_tree $gate trunk_unit${index}
   incr index
 }
+global_connect
+detailed_placement
+
+# Long trunk wires
+# The branch buffers at the band's centre drove taps and bank gates up to
+# 1.8 mm away on one wire each, which the placement estimate let pass and
+# sign-off's extraction gave up to 1.0 ns of slew at ss (run r41; limit
+# 0.5 ns). A net that a trunk buffer or a clock gate drives gets repeaters
+# of the trunk cell for its loads beyond RDN_TRUNK_REACH_UM, one every
+# RDN_TRUNK_REACH_UM on the straight line from their centre to the driver,
+# inside the band, where both ends lie.
+proc long_trunk_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {!([string match trunk_* [$inst getName]] && [is_clock_buffer $inst]) && ![is_clock_gate $inst]} continue
+    set net [output_net $inst]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+set repeaters 0
+set repeated_nets 0
+foreach net [long_trunk_nets] {
+  set driver [$net getFirstOutput]
+  lassign [pin_xy $driver] driver_x driver_y
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::trunk_reach} {
+      lappend far $iterm
+      set far_x [expr {$far_x + $x}]
+      set far_y [expr {$far_y + $y}]
+    }
+  }
+  if {![llength $far]} continue
+  incr repeated_nets
+  set x [expr {$far_x / [llength $far]}]
+  set y [expr {$far_y / [llength $far]}]
+  set loads $far
+  while {[set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $::trunk_reach} {
+    set x [expr {$x + ($driver_x - $x) * $::trunk_reach / $distance}]
+    set y [expr {$y + ($driver_y - $y) * $::trunk_reach / $distance}]
+    set name trunk_repeater_[incr repeaters]
+    insert_buffer -buffer_cell $::trunk_cell -net [[[lindex $loads 0] getNet] getName] \
+      -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set repeater_net [[lindex $loads 0] getNet]
+    $repeater_net setSigType CLOCK
+    set loads [list [[[$repeater_net getFirstOutput] getInst] findITerm A]]
+  }
+}
+puts "clock trunk: $repeaters repeaters on $repeated_nets nets with loads beyond $::trunk_reach um"
 global_connect
 detailed_placement
 

@@ -39,3 +39,5 @@ r37,8d44aa5,global route allowing congestion (rdn_compact),,,,24,,,r33_r40_compa
 r38,8d44aa5,global route with lower layer adjustments (rdn_compact),,,,10,,,r33_r40_compact_global_route_repair.rst
 r39,8d44aa5,global route with repairs after the step (rdn_compact),,,,0,,,r33_r40_compact_global_route_repair.rst
 r40,8d44aa5,global route with repairs after the step (rdn_compact),-0.115,-1.230,,0,,,r33_r40_compact_global_route_repair.rst
+r41,2c81f83,global route (rdn_compact),-0.115,-1.230,,0,,,r41_compact_full_run.rst
+r41,2c81f83,final (rdn_compact),0.376,0,0.166,0,0,455215,r41_compact_full_run.rst

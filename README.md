@@ -13,7 +13,7 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![routed layout](runs/layout.png)
 
-![compact derivative after the clock tree, run r32](runs/layout_compact.png)
+![compact derivative, routed, run r41](runs/layout_compact.png)
 
 A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
 and targets in a die of at most 5.0 mm2 (3,692.42 x 1,351.84 um), and
@@ -27,8 +27,8 @@ doc/floorplan_compact.rst.
 |---|---|---|---|
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
-| `rdn_compact` | **not signed off** | r20 to r40 (runs/r20_r32_compact_floorplan.rst, runs/r33_r40_compact_global_route_repair.rst) | die 4,991,561 um2, 65.2% at the floorplan; run r40 at global route, with the repairs after the step: no overflow, band peak 62.7%, pixel input +0.276 ns, setup -0.115 ns; run r41 (`make LEVEL=rdn_compact final` from synthesis with this commit's settings) in progress |
-| `rdn_compact_revb` | **not signed off**: waits for `rdn_compact`'s routed database | none | none |
+| `rdn_compact` | **not signed off**: SIGNOFF FAIL, 28 passed, `electrical` failed | r41 (runs/r41_compact_full_run.rst) | die 4,991,561 um2, 67.5% routed; setup +0.376 ns at ss, hold +0.166 ns at ff, DRC and LVS clean; 104 pins over the 0.5 ns slew limit at ss, most on the clock trunk; own check `clocks` fails at ss (bank 8 576 ps after the register mean) |
+| `rdn_compact_revb` | **not signed off**: `electrical` fails as in revision A | r41 | 45 cells added, 0 moved, 27 removed, all in the channels; frozen, equiv and LVS pass |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
@@ -39,6 +39,9 @@ came out byte for byte equal to run r18's (`routed.odb` 0a952af0...,
 `final.odb` 21c897bc..., revision B's `final.odb` 0e92ed0e...), with both
 levels again `SIGNOFF PASS`. Figures on paths through the SRAMs, the power
 and the IR drop rest on the SRAMs' typical-only model and are estimates.
+The derivative's figures come from run r41 (runs/r41_compact_full_run.rst),
+built from synthesis with the settings of commit 2c81f83, and its
+floorplan and global-route trials from runs r20 to r40.
 
 - Revision A: `SIGNOFF PASS rdn`, 30 passed. Setup +0.412 ns at ss, hold
   +0.131 ns at ff, no slew, capacitance or fanout miss (worst 0.450 ns and
@@ -55,23 +58,27 @@ and the IR drop rest on the SRAMs' typical-only model and are estimates.
   alone: the main testbench by itself catches 24 of 30 (bar 26), because
   the white-box bench does not count at a release (runs/release_r17.rst).
 - The compact derivative is not signed off. Thirteen runs judged its
-  floorplans at global route (runs r20 to r32). Run r32 (outer channels of
-  45 um, band 414 um, logic kept off the read-edge rows, the bus channel
-  column and the north outer channel, the unpacker by the west pins, the
-  clock trunk, no repair inside the global-route step) routed without
-  overflow, was detail-routed without violations, and reached setup
-  +0.144 ns and hold +0.069 ns on sign-off's extraction after the post-route
-  ECO's setup rounds, but left 863 pins over the 0.5 ns slew limit, and the
-  ECO's first slew round stopped with GRT-0232.
-  Runs r33 to r40 found why the global-route step's own repair could not be
-  used: the repair routes, and the antenna repair after it (600 to 1,200
-  diodes) left g-cells over capacity at the south read edge, on which every
-  later incremental route stops. The derivative now runs the same repairs
-  after the step with congestion allowed in their routes
-  (`flow/grt_repair.tcl`). Run r40 with it: no g-cell over capacity after
-  the repairs, band peak 62.7%, pixel input +0.276 ns, setup -0.115 ns on
-  20 endpoints at ss on global-route parasitics, and detailed routing
-  ended with no violation before the router's antenna repair.
+  floorplans at global route (runs r20 to r32), and runs r33 to r40 found
+  why the global-route step's own repair could not be used there: the
+  repair routes, but the antenna repair after it (600 to 1,200 diodes) left
+  g-cells over capacity at the south read edge, on which every later
+  incremental route stops. The derivative now runs the same repairs after
+  the step with congestion allowed in their routes (`flow/grt_repair.tcl`).
+- Run r41 (`make LEVEL=rdn_compact final` from synthesis, commit 2c81f83)
+  reached GDS: no global-route overflow, no DRC violation, the post-route
+  ECO's slew rounds down to 23 and 5 nets. `signoff run` gave SIGNOFF FAIL
+  with 28 checks passed: setup +0.376 ns at ss, hold +0.166 ns, LVS, DRC,
+  IR and clocks pass, and `electrical` fails on 104 pins over the 0.5 ns
+  slew limit at ss, most of them on the derivative's clock trunk, whose
+  branch wires run up to 1.8 mm from the band's centre and which the ECO
+  leaves alone. The own check of the macro clocks fails at ss as well (bank
+  8 576 ps after the register mean, bound 500). Revision B applied cleanly
+  (45 cells added, none moved, all in the channels) and fails the same
+  electrical check. Mean clock insertion at the registers: 3.14 ns at ss,
+  1.73 at tt, 1.15 at ff, against 5.74, 3.17 and 2.10 in release 1.0.
+- A run with repeaters on the trunk's long wires and a buffer beside each
+  write clock pin (`flow/clock_trunk.tcl` of this commit) was in progress
+  at this commit.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -125,10 +132,11 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | not signed off (see Status) | run r32's post-route ECO stopped with GRT-0232 on 863 slew misses that the skipped global-route repair would have buffered; the repairs now run after the global-route step (runs r33 to r40), and the full run r41 with them had not finished at this commit |
-| `rdn_compact_revb` | not built | it starts from `rdn_compact`'s final database |
-| release 1.1 | no clean-checkout `make signoff` of the four levels yet, and from this commit it would fail at `rdn_compact`'s post-route ECO as run r32 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
-| clock insertion of the derivative | 3.23 ns at ss at the tree stage of run r32 (placement estimate), aim 3.5 ns; routed figures per corner not yet measured | the derivative has not reached a routed database that passed sign-off |
+| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 104 pins over 0.5 ns at ss, worst 1.075 ns (run r41) | the clock trunk's branch wires (up to 1.8 mm on one wire, 1.0 ns) and the bank gates' outputs after the ECO moved the write clock pins' buffers; the ECO leaves clock nets alone. Repeaters and a pin-side buffer are in `flow/clock_trunk.tcl`, not yet run through to sign-off |
+| `rdn_compact` macro clocks (own check) | bank 8 576 ps after the register mean at ss, read capture of banks 6, 8, 9 525 to 712 ps before `clk1` (run r41) | the east bank columns sit behind the longest trunk wires; the trunk balances the banks as one group against the registers, not column by column |
+| `rdn_compact_revb` | not signed off (run r41) | `electrical` as in revision A |
+| release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` unless the trunk's repeaters close it; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
+| clock insertion of the derivative | measured on run r41: 3.14 ns at ss, 1.73 at tt, 1.15 at ff (aim 3.5 ns at ss met); 654 clock cells against 2,138, clock power 9.9 against 18.9 mW | closed as a figure; the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
