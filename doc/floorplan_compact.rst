@@ -367,7 +367,13 @@ whole way to its write clock pin (0.60 to 0.66 ns). ``flow/clock_trunk.tcl``
 therefore now puts a repeater of the trunk cell every 500 um on a trunk
 wire (``RDN_TRUNK_REACH_UM``) and a second buffer beside each write clock
 pin, so that the ECO has no pin buffer to move; at the tree stage that gave
-22 repeaters on 14 nets. It has not yet been run through to sign-off.
+22 repeaters on 14 nets. In run r42 (runs/r42_compact_trunk_repeaters.rst)
+that left 2 trunk pins over the limit after the post-route ECO's setup
+rounds, against about 100, but the ECO's first slew round stopped in its
+incremental route with GRT-0183 after the router dropped the non-default
+rule of a bank gate's net, so the derivative now takes the tree builder's
+non-default rules off its 21 clock nets after the tree is built. That has
+not yet been run through to sign-off.
 
 Global route
 ------------

@@ -65,7 +65,9 @@ Open items
   104 pins over 0.5 ns at ss, on the clock trunk's long branch wires and the
   bank gates' outputs, which the post-route ECO leaves alone.
   ``flow/clock_trunk.tcl`` now puts repeaters on those wires and a buffer
-  beside each write clock pin; that has not yet been run to sign-off.
+  beside each write clock pin (run r42: 2 trunk pins left over after the
+  ECO's setup rounds), and takes the tree's non-default rules off, after
+  run r42's ECO slew round stopped with GRT-0183; not yet run to sign-off.
 - The own check of the macro clocks fails at ss on run r41 (bank 8 576 ps
   after the register mean, bound 500; read capture of banks 6, 8 and 9 up to
   712 ps before ``clk1``).

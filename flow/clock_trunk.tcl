@@ -585,3 +585,18 @@ puts "clock trunk: [dict get $added bank] delay stages ahead of the bank branche
 
 # Release 1.0's balancing and repair
 source $::env(RDN_ROOT)/flow/cts.tcl
+
+# Non-default rules off the tree's nets
+# The tree builder gives its nets a non-default rule. In run r42 the
+# post-route ECO's incremental route dropped it from a bank gate's net to
+# ease congestion and then stopped with GRT-0183 (heap underflow in the 3D
+# maze route) on a data net nearby. The derivative routes its clock nets
+# with the default rule on met3 and met4.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "clock trunk: non-default rule taken off $ndr_nets nets"

@@ -41,3 +41,4 @@ r39,8d44aa5,global route with repairs after the step (rdn_compact),,,,0,,,r33_r4
 r40,8d44aa5,global route with repairs after the step (rdn_compact),-0.115,-1.230,,0,,,r33_r40_compact_global_route_repair.rst
 r41,2c81f83,global route (rdn_compact),-0.115,-1.230,,0,,,r41_compact_full_run.rst
 r41,2c81f83,final (rdn_compact),0.376,0,0.166,0,0,455215,r41_compact_full_run.rst
+r42,84abf27,ECO setup rounds (rdn_compact),0.115,0,,0,0,,r42_compact_trunk_repeaters.rst

@@ -76,9 +76,14 @@ floorplan and global-route trials from runs r20 to r40.
   (45 cells added, none moved, all in the channels) and fails the same
   electrical check. Mean clock insertion at the registers: 3.14 ns at ss,
   1.73 at tt, 1.15 at ff, against 5.74, 3.17 and 2.10 in release 1.0.
-- A run with repeaters on the trunk's long wires and a buffer beside each
-  write clock pin (`flow/clock_trunk.tcl` of this commit) was in progress
-  at this commit.
+- Run r42 (runs/r42_compact_trunk_repeaters.rst) put repeaters on the
+  trunk's long wires and a buffer beside each write clock pin: after the
+  ECO's setup rounds only 2 trunk pins were over 0.5 ns (about 100 in run
+  r41) and setup was +0.115 ns, but the ECO's first slew round stopped in
+  its incremental global route with GRT-0183 (heap underflow) after the
+  router dropped a clock net's non-default rule. `flow/clock_trunk.tcl`
+  now takes the tree's non-default rules off; run r43 with it was in
+  progress at this commit.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -132,7 +137,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 104 pins over 0.5 ns at ss, worst 1.075 ns (run r41) | the clock trunk's branch wires (up to 1.8 mm on one wire, 1.0 ns) and the bank gates' outputs after the ECO moved the write clock pins' buffers; the ECO leaves clock nets alone. Repeaters and a pin-side buffer are in `flow/clock_trunk.tcl`, not yet run through to sign-off |
+| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 104 pins over 0.5 ns at ss, worst 1.075 ns (run r41) | the clock trunk's branch wires (up to 1.8 mm on one wire, 1.0 ns) and the bank gates' outputs after the ECO moved the write clock pins' buffers; the ECO leaves clock nets alone. Repeaters and a pin-side buffer (run r42) left 2 trunk pins over after the ECO's setup rounds, but its slew round stopped with GRT-0183; run r43 without the tree's non-default rules not finished at this commit |
 | `rdn_compact` macro clocks (own check) | bank 8 576 ps after the register mean at ss, read capture of banks 6, 8, 9 525 to 712 ps before `clk1` (run r41) | the east bank columns sit behind the longest trunk wires; the trunk balances the banks as one group against the registers, not column by column |
 | `rdn_compact_revb` | not signed off (run r41) | `electrical` as in revision A |
 | release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` unless the trunk's repeaters close it; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
