@@ -372,8 +372,16 @@ that left 2 trunk pins over the limit after the post-route ECO's setup
 rounds, against about 100, but the ECO's first slew round stopped in its
 incremental route with GRT-0183 after the router dropped the non-default
 rule of a bank gate's net, so the derivative now takes the tree builder's
-non-default rules off its 21 clock nets after the tree is built. That has
-not yet been run through to sign-off.
+non-default rules off its 21 clock nets after the tree is built. Run r43
+(runs/r43_compact_trunk_without_rules.rst) with both changes routed through
+every ECO round: 39 pins remain over the limit at ss, the clock ones on two
+bank gates' outputs (their far buffer lies under the 500 um reach), bank
+6's write clock chain and a balancing buffer's net with 22 antenna diodes.
+The repeaters raised the mean insertion to 3.48 ns at ss (1.92 at tt, 1.27
+at ff), and the east banks now arrive 716 to 877 ps after the register
+mean, because the trunk balances the banks as one group and each write
+clock pin sits one buffer behind its read clock pin; balancing the columns
+one by one is the next step.
 
 Global route
 ------------

@@ -120,21 +120,23 @@ band. The met5 straps keep their 1.6 um width and 27.2 um pitch.
 
 The derivative's tree hangs the macro branches and the unit gates off the
 clock input (floorplan note of the derivative, clock tree), so its clock
-insertion is shorter. On run r41's final layout and sign-off's extraction,
-the mean clock arrival at the registers after the ``clk`` pin is:
+insertion is shorter. On the final layouts and sign-off's extraction, the
+mean clock arrival at the registers after the ``clk`` pin is:
 
-======  ===============  ===============
-corner  ``rdn`` (r19)    ``rdn_compact`` (r41)
-======  ===============  ===============
-ss      5.74 ns          3.14 ns
-tt      3.17 ns          1.73 ns
-ff      2.10 ns          1.15 ns
-======  ===============  ===============
+======  ===============  ===============  ===============
+corner  ``rdn`` (r19)    compact, r41     compact, r43
+======  ===============  ===============  ===============
+ss      5.74 ns          3.14 ns          3.48 ns
+tt      3.17 ns          1.73 ns          1.92 ns
+ff      2.10 ns          1.15 ns          1.27 ns
+======  ===============  ===============  ===============
 
 The chip brings ``clk`` early by these amounts; across corners they differ
-by 1.99 ns, against 3.64 ns for release 1.0. ``axil_clk`` arrives 3.32,
-1.82 and 1.20 ns after its pin. Run r41 is not signed off (slew on the
-clock trunk), so these figures may move with the trunk's repair.
+by 2.21 ns in run r43, against 3.64 ns for release 1.0. Run r43 adds
+repeaters on the trunk's long wires, which cost 0.34 ns at ss; ``axil_clk``
+arrives 3.54, 1.94 and 1.28 ns after its pin. Neither derivative run is
+signed off (slew on clock nets), so these figures may move with the
+trunk's repair.
 
 Hand-off
 --------

@@ -11,19 +11,19 @@ Status
 ------
 
 Release 1.1 is **not released**. Release 1.0's levels are signed off and
-rebuild byte for byte (run r19). The derivative reaches GDS from synthesis
-with ``make LEVEL=rdn_compact final`` (run r41): no global-route overflow,
-no DRC violation, setup +0.376 ns at ss and hold +0.166 ns at ff on
-sign-off's extraction, in 4,991,561 um2 of die. Its sign-off fails on
-``electrical``: 104 pins over the 0.5 ns slew limit at ss, most of them on
-its clock trunk.
+rebuild byte for byte (run r19). The derivative reaches GDS with ``make
+LEVEL=rdn_compact final`` (runs r41 and r43): no global-route overflow, no
+DRC violation, setup +0.245 ns at ss and hold +0.170 ns at ff on sign-off's
+extraction in run r43, in 4,991,561 um2 of die. Its sign-off fails on
+``electrical``: 39 pins over the 0.5 ns slew limit at ss in run r43 (104
+in run r41), most of them on clock nets.
 
 ======================  ==============================  =========================================
 level                   verdict                         run
 ======================  ==============================  =========================================
 ``rdn``                 SIGNOFF PASS, 30 passed         r18, rebuilt identically by r19
 ``rdn_revb``            SIGNOFF PASS, 31 passed         r18, rebuilt identically by r19
-``rdn_compact``         SIGNOFF FAIL, 28 passed         r41: ``electrical`` (slew on the trunk)
+``rdn_compact``         SIGNOFF FAIL, 28 passed         r43: ``electrical`` (39 slew misses)
 ``rdn_compact_revb``    not signed off                  r41: ``electrical`` as in revision A
 ======================  ==============================  =========================================
 
@@ -50,9 +50,9 @@ What changed
   because the step's own antenna repair left g-cells over capacity at the
   read edges on which every later incremental route stopped (runs r33 to
   r40). Its post-route ECO then needs two small slew rounds (23 and 5 nets).
-- The derivative's mean clock insertion is 3.14 ns at ss, 1.73 at tt and
-  1.15 at ff (release 1.0: 5.74, 3.17, 2.10), with 654 clock cells against
-  2,138 and 9.9 mW of clock power against 18.9 (run r41; integration notes).
+- The derivative's mean clock insertion is 3.48 ns at ss, 1.92 at tt and
+  1.27 at ff in run r43 (run r41: 3.14, 1.73, 1.15; release 1.0: 5.74,
+  3.17, 2.10), with 10.2 mW of clock power against 18.9 (integration notes).
 - The own checks take each level's settings: the outline against the
   level's core and area goal, and the outer channels against their setting.
 - CI places both outlines side by side and runs ``signoff run --early`` and
@@ -61,16 +61,16 @@ What changed
 Open items
 ----------
 
-- ``rdn_compact`` and ``rdn_compact_revb`` fail ``electrical`` (run r41):
-  104 pins over 0.5 ns at ss, on the clock trunk's long branch wires and the
-  bank gates' outputs, which the post-route ECO leaves alone.
-  ``flow/clock_trunk.tcl`` now puts repeaters on those wires and a buffer
-  beside each write clock pin (run r42: 2 trunk pins left over after the
-  ECO's setup rounds), and takes the tree's non-default rules off, after
-  run r42's ECO slew round stopped with GRT-0183; not yet run to sign-off.
-- The own check of the macro clocks fails at ss on run r41 (bank 8 576 ps
-  after the register mean, bound 500; read capture of banks 6, 8 and 9 up to
-  712 ps before ``clk1``).
+- ``rdn_compact`` fails ``electrical`` (run r43): 39 pins over 0.5 ns at ss,
+  one data net at 1.064 ns and clock nets at 0.53 to 0.65 ns (two bank
+  gates' outputs, bank 6's write clock chain, a balancing buffer's net with
+  22 antenna diodes), which the post-route ECO leaves alone. Run r41 had 104
+  before the trunk got repeaters; run r42 with them stopped in its ECO with
+  GRT-0183 until the tree's non-default rules were taken off (run r43).
+  ``rdn_compact_revb`` fails the same check (run r41).
+- The own check of the macro clocks fails at ss: banks 6, 8 and 9 716 to
+  877 ps after the register mean in run r43 (bound 500; run r41: bank 8
+  576 ps). The trunk balances the banks as one group, not column by column.
 - The derivative's hand-off views and the clean-checkout ``make signoff`` of
   all four levels (the release run).
 - Release 1.0's open items stand: the release bar for mutants (24 of 30

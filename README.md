@@ -13,7 +13,7 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![routed layout](runs/layout.png)
 
-![compact derivative, routed, run r41](runs/layout_compact.png)
+![compact derivative, routed, run r43](runs/layout_compact.png)
 
 A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
 and targets in a die of at most 5.0 mm2 (3,692.42 x 1,351.84 um), and
@@ -27,8 +27,8 @@ doc/floorplan_compact.rst.
 |---|---|---|---|
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
-| `rdn_compact` | **not signed off**: SIGNOFF FAIL, 28 passed, `electrical` failed | r41 (runs/r41_compact_full_run.rst) | die 4,991,561 um2, 67.5% routed; setup +0.376 ns at ss, hold +0.166 ns at ff, DRC and LVS clean; 104 pins over the 0.5 ns slew limit at ss, most on the clock trunk; own check `clocks` fails at ss (bank 8 576 ps after the register mean) |
-| `rdn_compact_revb` | **not signed off**: `electrical` fails as in revision A | r41 | 45 cells added, 0 moved, 27 removed, all in the channels; frozen, equiv and LVS pass |
+| `rdn_compact` | **not signed off**: SIGNOFF FAIL, 28 passed, `electrical` failed | r43 (runs/r43_compact_trunk_without_rules.rst); r41 before the trunk's repair | die 4,991,561 um2, 67.6% routed; setup +0.245 ns at ss, hold +0.170 ns at ff, DRC and LVS clean; 39 pins over the 0.5 ns slew limit at ss (104 in r41), most on bank gate and trunk clock nets; own check `clocks` fails at ss (banks 6, 8, 9 716 to 877 ps after the register mean) |
+| `rdn_compact_revb` | **not signed off** (run r41: `electrical` as in revision A; run r43's revision B sign-off not finished at this commit) | r41 | r41: 45 cells added, 0 moved, 27 removed, all in the channels; frozen, equiv and LVS pass |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
@@ -39,9 +39,11 @@ came out byte for byte equal to run r18's (`routed.odb` 0a952af0...,
 `final.odb` 21c897bc..., revision B's `final.odb` 0e92ed0e...), with both
 levels again `SIGNOFF PASS`. Figures on paths through the SRAMs, the power
 and the IR drop rest on the SRAMs' typical-only model and are estimates.
-The derivative's figures come from run r41 (runs/r41_compact_full_run.rst),
-built from synthesis with the settings of commit 2c81f83, and its
-floorplan and global-route trials from runs r20 to r40.
+The derivative's figures come from run r43
+(runs/r43_compact_trunk_without_rules.rst, commit dd7a287, from the tree
+stage on run r41's placement) and run r41 (runs/r41_compact_full_run.rst,
+from synthesis with the settings of commit 2c81f83), and its floorplan and
+global-route trials from runs r20 to r40.
 
 - Revision A: `SIGNOFF PASS rdn`, 30 passed. Setup +0.412 ns at ss, hold
   +0.131 ns at ff, no slew, capacitance or fanout miss (worst 0.450 ns and
@@ -77,13 +79,16 @@ floorplan and global-route trials from runs r20 to r40.
   electrical check. Mean clock insertion at the registers: 3.14 ns at ss,
   1.73 at tt, 1.15 at ff, against 5.74, 3.17 and 2.10 in release 1.0.
 - Run r42 (runs/r42_compact_trunk_repeaters.rst) put repeaters on the
-  trunk's long wires and a buffer beside each write clock pin: after the
-  ECO's setup rounds only 2 trunk pins were over 0.5 ns (about 100 in run
-  r41) and setup was +0.115 ns, but the ECO's first slew round stopped in
-  its incremental global route with GRT-0183 (heap underflow) after the
-  router dropped a clock net's non-default rule. `flow/clock_trunk.tcl`
-  now takes the tree's non-default rules off; run r43 with it was in
-  progress at this commit.
+  trunk's long wires and a buffer beside each write clock pin, and its
+  post-route ECO stopped with GRT-0183 after the router dropped a clock
+  net's non-default rule. Run r43 (commit dd7a287, the tree's non-default
+  rules taken off) reached GDS: every ECO round routed, setup +0.245 ns at
+  ss, hold +0.170 ns, and `signoff run` gave SIGNOFF FAIL with 28 passed and
+  `electrical` failed on 39 pins over 0.5 ns at ss: one data net at
+  1.064 ns and clock nets of 0.53 to 0.65 ns (two bank gates' outputs, bank
+  6's write clock chain, a balancing buffer's net with 22 antenna diodes).
+  The own macro-clock check fails at ss with the east banks 716 to 877 ps
+  late. Mean clock insertion 3.48, 1.92 and 1.27 ns at ss, tt and ff.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -137,11 +142,11 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 104 pins over 0.5 ns at ss, worst 1.075 ns (run r41) | the clock trunk's branch wires (up to 1.8 mm on one wire, 1.0 ns) and the bank gates' outputs after the ECO moved the write clock pins' buffers; the ECO leaves clock nets alone. Repeaters and a pin-side buffer (run r42) left 2 trunk pins over after the ECO's setup rounds, but its slew round stopped with GRT-0183; run r43 without the tree's non-default rules not finished at this commit |
-| `rdn_compact` macro clocks (own check) | bank 8 576 ps after the register mean at ss, read capture of banks 6, 8, 9 525 to 712 ps before `clk1` (run r41) | the east bank columns sit behind the longest trunk wires; the trunk balances the banks as one group against the registers, not column by column |
-| `rdn_compact_revb` | not signed off (run r41) | `electrical` as in revision A |
-| release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` unless the trunk's repeaters close it; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
-| clock insertion of the derivative | measured on run r41: 3.14 ns at ss, 1.73 at tt, 1.15 at ff (aim 3.5 ns at ss met); 654 clock cells against 2,138, clock power 9.9 against 18.9 mW | closed as a figure; the level is not signed off |
+| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 39 pins over 0.5 ns at ss, worst 1.064 ns (run r43; 104 in run r41) | one data net after the ECO's second slew round; bank gate nets under the 500 um repeater reach (0.62 to 0.65 ns), bank 6's write clock chain, and antenna diodes on a balancing buffer's net; the post-route ECO leaves clock nets alone. Next: a shorter reach on gate nets and a buffer at each bank gate |
+| `rdn_compact` macro clocks (own check) | banks 6, 8 and 9 716 to 877 ps after the register mean at ss (run r43; r41: bank 8 576 ps) | the trunk balances the banks as one group against the registers, and the write clock pins sit one buffer behind the read clock pins; the east columns sit behind the longest trunk. Next: balancing column by column |
+| `rdn_compact_revb` | not signed off | revision B's sign-off of run r43 had not finished at this commit; run r41's failed `electrical` as revision A did |
+| release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` as run r43 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
+| clock insertion of the derivative | run r43: 3.48 ns at ss, 1.92 at tt, 1.27 at ff (aim 3.5 ns at ss met; run r41 3.14, 1.73, 1.15); clock power 10.2 against 18.9 mW | measured; the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
