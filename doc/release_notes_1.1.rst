@@ -24,7 +24,7 @@ level                   verdict                         run
 ``rdn``                 SIGNOFF PASS, 30 passed         r18, rebuilt identically by r19
 ``rdn_revb``            SIGNOFF PASS, 31 passed         r18, rebuilt identically by r19
 ``rdn_compact``         SIGNOFF FAIL, 28 passed         r43: ``electrical`` (39 slew misses)
-``rdn_compact_revb``    not signed off                  r41: ``electrical`` as in revision A
+``rdn_compact_revb``    SIGNOFF FAIL, 29 passed         r43: ``electrical`` as in revision A
 ======================  ==============================  =========================================
 
 What changed
@@ -67,7 +67,8 @@ Open items
   22 antenna diodes), which the post-route ECO leaves alone. Run r41 had 104
   before the trunk got repeaters; run r42 with them stopped in its ECO with
   GRT-0183 until the tree's non-default rules were taken off (run r43).
-  ``rdn_compact_revb`` fails the same check (run r41).
+  ``rdn_compact_revb`` fails the same check (run r43; 46 cells added, none
+  moved, all in the channels).
 - The own check of the macro clocks fails at ss: banks 6, 8 and 9 716 to
   877 ps after the register mean in run r43 (bound 500; run r41: bank 8
   576 ps). The trunk balances the banks as one group, not column by column.

@@ -7,7 +7,8 @@ builder's non-default rules taken off its 21 nets after the tree is built.
 ``make LEVEL=rdn_compact final`` in ``build/rdn_compact`` from the tree
 stage on run r41's placement, eight threads, 16:08 to 17:24; then
 ``signoff run signoff/rdn_compact.toml --record``, revision B's layout and
-sign-off, and ``make LEVEL=rdn_compact scan-shift targets``.
+sign-off, ``make LEVEL=rdn_compact scan-shift targets`` and revision B's
+two own checks.
 
 Flow
 ----
@@ -51,6 +52,24 @@ bank 9 877 ps after the register mean (bound 500). The write clock pins now
 sit one buffer behind the read clock pins (``clk0`` 0.24 to 0.79 ns after
 ``clk1``), and the east columns behind the repeaters; the read capture
 misses of run r41 are gone. Fast and typical pass.
+
+Revision B
+----------
+
+The ECO on run r43's final database changed 5 endpoints: 45 cells added and one
+antenna diode after it, 27 removed, none moved, 75 nets rerouted, every added cell in the macro
+channels or the ECO region (``scripts/check_eco_cells.py``: pass), setup
++0.055 ns and hold +0.158 ns in the ECO's own timing; its netlist shifts
+through every chain. ``signoff run signoff/rdn_compact_revb.toml
+--record``:
+
+::
+
+  SIGNOFF FAIL rdn_compact_revb (not signed off): 29 passed; failed: electrical;
+    not applicable: rebuilt, levels, faults, record
+
+frozen, equiv, goals, drc and lvs pass; ``electrical`` fails on the same 39
+pins as revision A.
 
 Worst paths
 -----------

@@ -28,7 +28,7 @@ doc/floorplan_compact.rst.
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
 | `rdn_compact` | **not signed off**: SIGNOFF FAIL, 28 passed, `electrical` failed | r43 (runs/r43_compact_trunk_without_rules.rst); r41 before the trunk's repair | die 4,991,561 um2, 67.6% routed; setup +0.245 ns at ss, hold +0.170 ns at ff, DRC and LVS clean; 39 pins over the 0.5 ns slew limit at ss (104 in r41), most on bank gate and trunk clock nets; own check `clocks` fails at ss (banks 6, 8, 9 716 to 877 ps after the register mean) |
-| `rdn_compact_revb` | **not signed off** (run r41: `electrical` as in revision A; run r43's revision B sign-off not finished at this commit) | r41 | r41: 45 cells added, 0 moved, 27 removed, all in the channels; frozen, equiv and LVS pass |
+| `rdn_compact_revb` | **not signed off**: SIGNOFF FAIL, 29 passed, `electrical` failed as in revision A | r43 | 46 cells added (45 by the ECO, 1 antenna diode), 0 moved, 27 removed, all in the channels (`scripts/check_eco_cells.py`); frozen, equiv, goals, DRC and LVS pass; scan shifts through every chain |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
@@ -144,7 +144,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 39 pins over 0.5 ns at ss, worst 1.064 ns (run r43; 104 in run r41) | one data net after the ECO's second slew round; bank gate nets under the 500 um repeater reach (0.62 to 0.65 ns), bank 6's write clock chain, and antenna diodes on a balancing buffer's net; the post-route ECO leaves clock nets alone. Next: a shorter reach on gate nets and a buffer at each bank gate |
 | `rdn_compact` macro clocks (own check) | banks 6, 8 and 9 716 to 877 ps after the register mean at ss (run r43; r41: bank 8 576 ps) | the trunk balances the banks as one group against the registers, and the write clock pins sit one buffer behind the read clock pins; the east columns sit behind the longest trunk. Next: balancing column by column |
-| `rdn_compact_revb` | not signed off | revision B's sign-off of run r43 had not finished at this commit; run r41's failed `electrical` as revision A did |
+| `rdn_compact_revb` | SIGNOFF FAIL on `electrical` (run r43), the same 39 pins as revision A | follows revision A's repair |
 | release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` as run r43 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
 | clock insertion of the derivative | run r43: 3.48 ns at ss, 1.92 at tt, 1.27 at ff (aim 3.5 ns at ss met; run r41 3.14, 1.73, 1.15); clock power 10.2 against 18.9 mW | measured; the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
