@@ -77,6 +77,7 @@ endef
 PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
 CTS_HOOKS := POST_CTS_TCL
 ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
+ECO_HOOKS := RDN_ECO_FINISH_TCL
 level_hooks = $(foreach name,$(1),$(if $(filter $(name),$(LEVEL_NAMES)),$($(name))))
 
 $(STAMPS)/views.hash: FORCE
@@ -109,7 +110,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl) $(call level_hooks,$(ROUTE_HOOKS)))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/$(SIGNOFF_CONFIG))
+	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/$(SIGNOFF_CONFIG) $(call level_hooks,$(ECO_HOOKS)))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call hash_inputs,$<)
@@ -187,7 +188,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # Post-route ECO
 # Sign-off extracts the routed database, and flow/eco.tcl repairs on those
 # parasitics, one corner a round. It starts from the routed copy each time,
-# so that it can run again without routing again.
+# so that it can run again without routing again. A level may name a
+# finishing round (RDN_ECO_FINISH_TCL), run twice between the slew and hold
+# rounds.
+ECO_FINISH := $(call level_hooks,$(ECO_HOOKS))
+ECO_HOLD_IN := $(BUILD)/$(if $(ECO_FINISH),eco_finish,eco_slew).odb
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/routed --only parasitics --out $(BUILD)/eco_parasitics
 	RDN_ECO_ROUND=setup RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/routed.odb RDN_ECO_OUT=$(BUILD)/eco_setup1.odb \
@@ -206,7 +212,15 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_slew2
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_slew --only parasitics --out $(BUILD)/eco_parasitics
-	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_slew.odb RDN_ECO_OUT=$(RESULTS)/5_route.odb \
+	$(if $(ECO_FINISH),RDN_ECO_PASS=1 RDN_ECO_IN=$(BUILD)/eco_slew.odb RDN_ECO_OUT=$(BUILD)/eco_finish1.odb \
+	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_FINISH) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_finish1)
+	$(if $(ECO_FINISH),signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_finish1 --only parasitics --out $(BUILD)/eco_parasitics)
+	$(if $(ECO_FINISH),RDN_ECO_PASS=2 RDN_ECO_IN=$(BUILD)/eco_finish1.odb RDN_ECO_OUT=$(BUILD)/eco_finish.odb \
+	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
+	  $(ORFS) run RUN_SCRIPT=$(ECO_FINISH) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_finish2)
+	$(if $(ECO_FINISH),signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD)/eco_finish --only parasitics --out $(BUILD)/eco_parasitics)
+	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(ECO_HOLD_IN) RDN_ECO_OUT=$(RESULTS)/5_route.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
 	touch $@

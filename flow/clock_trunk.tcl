@@ -19,7 +19,8 @@ set ::tap_size [trunk_setting TAP_SIZE 12]
 set ::tap_box [trunk_setting TAP_BOX 500.0]
 set ::branch_size [trunk_setting BRANCH_SIZE 6]
 set ::branch_box [trunk_setting BRANCH_BOX 1200.0]
-set ::bank_reach [trunk_setting BANK_REACH 500.0]
+set ::pin_reach [trunk_setting PIN_REACH 800.0]
+set ::column_reach [trunk_setting COLUMN_REACH 750.0]
 set ::trunk_reach [trunk_setting REACH 500.0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -322,14 +323,33 @@ foreach gate $unit_gates {
   $gate setPlacementStatus PLACED
 }
 
+# Line-buffer gate
+# With the line-buffer gate below the clk pin, 1,120 um from the west bank
+# gates and 1,820 um from the east ones, the east column came 0.5 ns after
+# the west one through one more repeater, and banks 8 and 9 reached 716 and
+# 877 ps after the register mean at ss (run r43; bound 500). The gate, and
+# with it the column buffers and the line-buffer registers' branches, goes
+# to the middle of the bank gates' span, so that the outer columns lie
+# equally far from it.
+set bank_xs [lmap bank [concat {*}[dict values $columns]] {lindex [pin_xy [$bank findITerm CLK]] 0}]
+set line_x [expr {([tcl::mathfunc::min {*}$bank_xs] + [tcl::mathfunc::max {*}$bank_xs]) / 2.0}]
+set line_y $gate_y
+lassign [trunk_setting LINE_XY [list $line_x $line_y]] line_x line_y
+set line_gate [$block findInst u_linebuf_gate/u_cell]
+if {$line_gate eq "NULL" || [$line_gate getName] in $kept_gates} {
+  error "no line-buffer gate u_linebuf_gate/u_cell to place"
+}
+$line_gate setLocation [to_dbu $line_x] [to_dbu $line_y]
+puts [format "clock trunk: line-buffer gate at %.1f %.1f, bank gates from %.1f to %.1f um" \
+  $line_x $line_y [tcl::mathfunc::min {*}$bank_xs] [tcl::mathfunc::max {*}$bank_xs]]
+
 # Bank branches
 # One buffer beside the line-buffer gate for each macro column drives the
 # column's two bank gates.
-set line_gate [$block findInst u_linebuf_gate/u_cell]
 set gated_net [[$line_gate findITerm GCLK] getNet]
 set branch_inputs {}
 foreach key [lsort -integer [dict keys $columns]] {
-  set branch_net [trunk_buffer trunk_column_$key $gate_x [expr {$gate_y - 5.0}] $gated_net]
+  set branch_net [trunk_buffer trunk_column_$key $line_x [expr {$line_y - 5.0}] $gated_net]
   lappend branch_inputs [[$block findInst trunk_column_$key] findITerm A]
   foreach bank [dict get $columns $key] {
     move_pin [$bank findITerm CLK] $branch_net
@@ -338,17 +358,19 @@ foreach key [lsort -integer [dict keys $columns]] {
 
 # Macro clock pins
 # The tree builder put two levels of buffers between each bank gate and its
-# two macro pins. Each pin gets one buffer instead. The read clock pin is
-# close to the gate, and its buffer stands at the gate. The write clock pin
-# sits at the macro's far corner, 0.7 mm from the gate, and a buffer at the
-# gate left it 297 ps of slew at tt on the placement estimate, so its buffer
-# stands on the macro's edge to the band, straight below or above the pin.
-# From there the pin still saw 0.21 to 0.26 ns at ss on sign-off's
-# extraction (run r41), over the post-route ECO's 0.2 ns bound, and the ECO
-# then moved that buffer beside the pin, which left the bank gate driving
-# the whole way (0.60 to 0.66 ns at its output, over the 0.5 ns limit). So
-# a second buffer stands beside the pin, just outside the macro edge
-# nearest to it.
+# two macro pins. Each pin gets two instead: one beside the bank gate, and
+# one beside the pin, just outside the macro edge nearest to it.
+# Run r41 put the buffer of the write clock pin (at the macro's far corner,
+# 0.7 mm from the gate) on the macro's edge to the band, which left the pin
+# 0.21 to 0.26 ns of slew at ss on sign-off's extraction, over the
+# post-route ECO's 0.2 ns bound; the ECO then moved that buffer beside the
+# pin and left the bank gate driving the whole way (0.60 to 0.66 ns). In run
+# r43, with a second buffer beside the write clock pin, the read clock pins
+# of banks 5 and 9, 390 um from their gates, kept a single buffer at the
+# gate; the ECO moved it beside the pin, and the gate drove 700 um of wire
+# to two buffers (0.62 and 0.65 ns). With both buffers of every pin in
+# place, the gate drives two inputs beside it, the ECO finds each pin's
+# driver beside it, and every macro pin sits two buffers behind its gate.
 proc beside_pin {sink} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [pin_xy $sink] x y
@@ -386,21 +408,12 @@ foreach bank $bank_gates {
   }
   lassign [pin_xy [$bank findITerm GCLK]] gate_pin_x gate_pin_y
   foreach sink $sinks {
-    lassign [pin_xy $sink] x y
-    set box [[$sink getInst] getBBox]
-    set edge [expr {([$box yMin] + [$box yMax]) / 2 > $die_middle ? [$box yMin] : [$box yMax]}]
-    set far [expr {abs($x - $gate_pin_x) + abs($y - $gate_pin_y) > $::bank_reach}]
-    if {$far} {
-      set y [expr {$edge / double($dbu)}]
-    } else {
-      set x $gate_pin_x
-      set y $gate_pin_y
+    if {![[[$sink getInst] getMaster] isBlock]} {
+      error "unexpected sink [$sink getName] below [$bank getName]"
     }
-    set macro_net [trunk_buffer trunk_bank_$index $x $y $gated]
-    if {$far} {
-      set macro_net [trunk_buffer trunk_bank_${index}_pin {*}[beside_pin $sink] $macro_net]
-    }
-    $sink connect $macro_net
+    set gate_net [trunk_buffer trunk_bank_$index $gate_pin_x $gate_pin_y $gated]
+    set pin_net [trunk_buffer trunk_bank_${index}_pin {*}[beside_pin $sink] $gate_net]
+    $sink connect $pin_net
     incr index
   }
 }
@@ -427,7 +440,15 @@ detailed_placement
 # 0.5 ns). A net that a trunk buffer or a clock gate drives gets repeaters
 # of the trunk cell for its loads beyond RDN_TRUNK_REACH_UM, one every
 # RDN_TRUNK_REACH_UM on the straight line from their centre to the driver,
-# inside the band, where both ends lie.
+# inside the band, where both ends lie. The wire from a bank gate's buffer
+# to the buffer beside its macro pin runs through the macro channel, where a
+# repeater would stand among the write buses; it gets one only beyond
+# RDN_TRUNK_PIN_REACH_UM (800 um, more than the farthest pin's 780 um). The
+# slew at each pin buffer's input on the placement estimate is reported. A
+# column's wire to its bank gates gets one every RDN_TRUNK_COLUMN_REACH_UM
+# (750 um): at 500 um each repeater cost 0.45 ns at ss, and the outer
+# columns, 1,470 um from the line-buffer gate, came 0.9 ns after the middle
+# one (trial of this run's tree on run r43's placement).
 proc long_trunk_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -446,13 +467,20 @@ set repeated_nets 0
 foreach net [long_trunk_nets] {
   set driver [$net getFirstOutput]
   lassign [pin_xy $driver] driver_x driver_y
+  if {[regexp {^trunk_bank_[0-9]+$} [[$driver getInst] getName]]} {
+    set reach $::pin_reach
+  } elseif {[regexp {^trunk_column_[0-9]+$} [[$driver getInst] getName]]} {
+    set reach $::column_reach
+  } else {
+    set reach $::trunk_reach
+  }
   set far {}
   set far_x 0.0
   set far_y 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [pin_xy $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $::trunk_reach} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far $iterm
       set far_x [expr {$far_x + $x}]
       set far_y [expr {$far_y + $y}]
@@ -463,9 +491,9 @@ foreach net [long_trunk_nets] {
   set x [expr {$far_x / [llength $far]}]
   set y [expr {$far_y / [llength $far]}]
   set loads $far
-  while {[set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $::trunk_reach} {
-    set x [expr {$x + ($driver_x - $x) * $::trunk_reach / $distance}]
-    set y [expr {$y + ($driver_y - $y) * $::trunk_reach / $distance}]
+  while {[set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $reach} {
+    set x [expr {$x + ($driver_x - $x) * $reach / $distance}]
+    set y [expr {$y + ($driver_y - $y) * $reach / $distance}]
     set name trunk_repeater_[incr repeaters]
     insert_buffer -buffer_cell $::trunk_cell -net [[[lindex $loads 0] getNet] getName] \
       -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] -location [list $x $y] \
@@ -475,7 +503,16 @@ foreach net [long_trunk_nets] {
     set loads [list [[[$repeater_net getFirstOutput] getInst] findITerm A]]
   }
 }
-puts "clock trunk: $repeaters repeaters on $repeated_nets nets with loads beyond $::trunk_reach um"
+puts "clock trunk: $repeaters repeaters on $repeated_nets nets with loads beyond $::trunk_reach um ($::column_reach um on a column, $::pin_reach um from a bank gate's buffer)"
+estimate_parasitics -placement
+set pin_slews {}
+foreach inst [$block getInsts] {
+  if {[regexp {^trunk_bank_[0-9]+_pin$} [$inst getName]]} {
+    lappend pin_slews [get_property [sta::find_pin [$inst getName]/A] slew_max]
+  }
+}
+puts [format "clock trunk: %d macro pin buffers, input slew %.3f to %.3f ns on the placement estimate" \
+  [llength $pin_slews] [tcl::mathfunc::min {*}$pin_slews] [tcl::mathfunc::max {*}$pin_slews]]
 global_connect
 detailed_placement
 
@@ -546,9 +583,69 @@ proc delay_chain {loads stages location prefix} {
   }
 }
 
-# Delay chains
+# Columns against each other
+# The columns' wires differ by up to two repeaters, and release 1.0's
+# balancing evens them out only in part. The mean arrival at each column's
+# bank gates is brought to the latest column's by a chain ahead of the
+# column's buffer, in two passes, the second with the delay per stage that
+# the first measured.
+proc column_arrivals {columns} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set means [dict create]
+  dict for {key banks} $columns {
+    set times [lmap bank $banks {trunk_arrival [sta::find_pin [$bank getName]/CLK]}]
+    dict set means $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
 set ::clock_tree_built 1
 source $::env(RDN_FLOW_SDC)
+set column_delay 0.2
+set column_stages 0
+set means [column_arrivals $columns]
+foreach pass {1 2} share {0.8 1.0} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set chained {}
+  dict for {key mean} $means {
+    set stages [expr {int(round($share * ($latest - $mean) / $column_delay))}]
+    puts [format "clock trunk: column %d bank gates at %.3f ns, latest %.3f, %d stages" $key $mean $latest $stages]
+    if {$latest - $mean < $::trunk_tolerance || $stages < 1} continue
+    delay_chain [list [[$block findInst trunk_column_$key] findITerm A]] $stages [list $line_x $line_y] \
+      trunk_delay_column_${key}_$pass
+    lappend chained $key $stages
+    incr column_stages $stages
+  }
+  if {![llength $chained]} break
+  detailed_placement
+  set before $means
+  set means [column_arrivals $columns]
+  set measured {}
+  foreach {key stages} $chained {
+    lappend measured [expr {([dict get $means $key] - [dict get $before $key]) / $stages}]
+  }
+  set column_delay [expr {max(0.05, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+}
+dict for {key mean} $means {
+  puts [format "clock trunk: column %d bank gates at %.3f ns" $key $mean]
+}
+puts "clock trunk: $column_stages delay stages ahead of the columns"
+
+# The bank side of the line-buffer gate's net now starts at each column's
+# chain
+set line_branches $::tree_branches([$line_gate getName])
+set branch_inputs {}
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm isInputSignal] && $iterm ni $line_branches} {
+    lappend branch_inputs $iterm
+  }
+}
+if {[llength $branch_inputs] != [dict size $columns]} {
+  error "[llength $branch_inputs] column inputs on the line-buffer gate's net, [dict size $columns] columns"
+}
+
+# Delay chains
 set line_name [$line_gate getName]
 set delays [dict create bank 0.2 line 0.2]
 set added [dict create bank 0 line 0]
@@ -569,7 +666,7 @@ foreach pass {1 2} share {0.7 1.0} {
     } else {
       set loads $::tree_branches($line_name)
     }
-    delay_chain $loads $stages [list $gate_x $gate_y] trunk_delay_${key}_$pass
+    delay_chain $loads $stages [list $line_x $line_y] trunk_delay_${key}_$pass
     dict incr added $key $stages
     dict set chains $key $stages
   }

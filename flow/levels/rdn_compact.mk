@@ -37,5 +37,9 @@ export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/grt_repair.tcl
 export POST_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
 export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 
+# Post-route ECO: a last slew round on sign-off's parasitics between
+# release 1.0's slew and hold rounds (flow/eco_finish.tcl)
+export RDN_ECO_FINISH_TCL = $(ROOT)/flow/eco_finish.tcl
+
 # Revision B
 export RDN_ECO_START = $(ROOT)/build/rdn_compact/final.odb
