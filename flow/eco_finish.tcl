@@ -13,16 +13,21 @@
 # last pass and, on each data net with a pin over 90% of the 0.5 ns limit
 # and each clock net over 96% of it:
 # - a clock buffer smaller than the trunk's clkbuf_16 takes that size;
-# - any other driver gets a buffer for the slow loads (clkbuf_16 on a clock
-#   net, buf_8 on a data net): on a clock net with several slow loads at
-#   their centre, so that the strong driver takes the long wire alone; on a
-#   data net whose driver has a drive strength of 2 or less beside the
-#   driver, whose own output is then the slow pin (the first trial on run
-#   r43's database left such a gate at 0.62 ns with the buffer halfway);
-#   otherwise halfway between the driver and the loads' centre. The point is
-#   the nearest one outside the macros and their halos, in the band or a
-#   channel (a point inside a macro was legalized far off in that trial).
-#   The diodes nearer the loads than the driver follow the loads.
+# - on a clock net the slow loads are grouped within 300 um, and only the
+#   group farthest from the driver goes behind a clkbuf_16, one group a
+#   pass: at the group's centre when it has several loads, else halfway
+#   between the driver and the load, so that the loads nearer the driver,
+#   which needed no buffer, keep their clock arrival;
+# - a data net's slow loads go behind one buf_8: beside a driver of drive
+#   strength 2 or less, whose own output is then the slow pin (the first
+#   trial on run r43's database left such a gate at 0.62 ns with the buffer
+#   halfway); at the middle of the routed path when the net has one load, so
+#   that a wire taken round a macro is cut where it runs; otherwise halfway
+#   between the driver and the loads' centre.
+# Each point is moved to the nearest one outside the macros and their halos,
+# in the band or a channel (a point inside a macro was legalized far off in
+# the first trial), and the diodes nearer to a new buffer's loads than to the
+# driver follow those loads.
 # Only the new and resized cells move, and only their nets are routed again.
 # The level runs the round twice (RDN_ECO_PASS), each on a fresh extraction.
 
@@ -98,6 +103,55 @@ foreach line [split $slew_report \n] {
 }
 puts "ECO finish: [dict size $slow_nets] nets with a pin over $limit ns"
 
+# Groups of pins within a square box, greedy in the order given
+proc load_groups {iterms box} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [center_of [list $iterm]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] x0 y0 x1 y1 members
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 <= $box && $ny1 - $ny0 <= $box} {
+        lset groups $index [list $nx0 $ny0 $nx1 $ny1 [linsert $members end $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $iterm]]
+    }
+  }
+  return [lmap group $groups {lindex $group 4}]
+}
+
+# The middle of the route of a net with one load (besides diodes): the
+# centre of the net's global-route guide that lies farthest from the nearer
+# of its two ends. On a straight route that is about halfway; on a route
+# round a macro it is the middle of the detour, where a buffer halfway on the
+# straight line would stand off the wire (run r43's last slew database: a
+# buffer at the band's edge still left 0.55 ns on a wire through the channel
+# beside the macro, and one at the middle of the route left none).
+proc route_middle {net x0 y0 x1 y1} {
+  set best [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  set best_distance [expr {min(abs([lindex $best 0] - $x0) + abs([lindex $best 1] - $y0), \
+    abs([lindex $best 0] - $x1) + abs([lindex $best 1] - $y1))}]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {min(abs($x - $x0) + abs($y - $y0), abs($x - $x1) + abs($y - $y1))}]
+    if {$distance > $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc center_of {iterms} {
   set x 0
   set y 0
@@ -151,7 +205,8 @@ dict for {net_name net} $slow_nets {
     continue
   }
 
-  # The slow loads go behind one buffer halfway to their centre
+  # The slow loads go behind one buffer, or on a clock net one for each
+  # group of slow loads within 300 um
   set slow {}
   foreach load $loads {
     if {[get_property [sta::find_pin [$load getName]] slew_max] > $limit} {
@@ -161,40 +216,82 @@ dict for {net_name net} $slow_nets {
   if {![llength $slow]} {
     set slow $loads
   }
-  lassign [center_of $slow] x1 y1
   lassign [center_of [list $driver]] x0 y0
-  if {$clock && [llength $slow] > 1} {
-    set target [list $x1 $y1]
-  } elseif {[regexp {_[012]$} $driver_master]} {
-    set target [list $x0 $y0]
-  } else {
-    set target [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-  }
-  lassign [nearest_point {*}$target $areas $margin] distance x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
-  incr split
-  set name eco_finish${pass}_$split
-  insert_buffer -buffer_cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}] \
-    -load_pins [lmap load $slow {sta::find_pin [$load getName]}] -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
-  set load_net [[lindex $slow 0] getNet]
-  set buffer [[$load_net getFirstOutput] getInst]
-  lappend changed_cells [$buffer getName]
   if {$clock} {
-    $load_net setSigType CLOCK
+    # Only the group farthest from the driver goes behind a buffer: in run
+    # r44 two passes put every load of a root net behind a new buffer each,
+    # and the reset synchronizer came 441 ps after the register mean at ss
+    # (bound 300).
+    set groups [load_groups $slow [expr {300 * $dbu}]]
+    if {[llength $groups] > 1} {
+      set ranked {}
+      foreach group $groups {
+        lassign [center_of $group] gx gy
+        lappend ranked [list [expr {abs($gx - $x0) + abs($gy - $y0)}] $group]
+      }
+      set groups [list [lindex [lsort -real -index 0 -decreasing $ranked] 0 1]]
+    }
+  } else {
+    set groups [list $slow]
   }
+  set targets {}
+  foreach group $groups {
+    lassign [center_of $group] x1 y1
+    if {$clock && [llength $group] > 1} {
+      set target [list $x1 $y1]
+    } elseif {!$clock && [regexp {_[012]$} $driver_master]} {
+      set target [list $x0 $y0]
+    } elseif {!$clock && [llength $loads] == 1} {
+      set target [route_middle $net $x0 $y0 $x1 $y1]
+    } else {
+      set target [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    lappend targets [list $group $x1 $y1 $target]
+  }
+  set load_nets {}
+  foreach item $targets {
+    lassign $item group x1 y1 target
+    lassign [nearest_point {*}$target $areas $margin] distance x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    incr split
+    set name eco_finish${pass}_$split
+    insert_buffer -buffer_cell [expr {$clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}] \
+      -load_pins [lmap load $group {sta::find_pin [$load getName]}] -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set load_net [[lindex $group 0] getNet]
+    set buffer [[$load_net getFirstOutput] getInst]
+    lappend changed_cells [$buffer getName]
+    if {$clock} {
+      $load_net setSigType CLOCK
+    }
+    lappend load_nets [list $load_net $x1 $y1]
+    puts [format "ECO finish: %s split before %d of %d loads by %s at %.1f %.1f" \
+      $net_name [llength $group] [llength $loads] [$buffer getName] $x $y]
+  }
+
+  # Each diode goes with the nearest group of slow loads that is nearer to
+  # it than the driver
   set moved 0
   foreach iterm $diodes {
     lassign [[$iterm getInst] getLocation] dx dy
-    if {abs($dx - $x1) + abs($dy - $y1) < abs($dx - $x0) + abs($dy - $y0)} {
+    set best [expr {abs($dx - $x0) + abs($dy - $y0)}]
+    set best_net ""
+    foreach item $load_nets {
+      lassign $item load_net x1 y1
+      set distance [expr {abs($dx - $x1) + abs($dy - $y1)}]
+      if {$distance < $best} {
+        set best $distance
+        set best_net $load_net
+      }
+    }
+    if {$best_net ne ""} {
       $iterm disconnect
-      $iterm connect $load_net
+      $iterm connect $best_net
       incr moved
     }
   }
-  puts [format "ECO finish: %s split before %d of %d loads by %s at %.1f %.1f, %d diodes moved" \
-    $net_name [llength $slow] [llength $loads] [$buffer getName] $x $y $moved]
+  puts "ECO finish: $net_name, $moved of [llength $diodes] diodes moved with the loads"
 }
 puts "ECO finish: $resized drivers resized, $split nets split"
 
