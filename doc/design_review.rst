@@ -158,7 +158,8 @@ project scripts.
        derated tracks per vertical cut.
      - ``scripts/track_use.tcl`` on run r18 (band peak 737 of 2,159 at
        global route) and on the derivative's global route (runs r20 to
-       r40; run r32: peak 610 of 974, run r40: 611, no overflow)
+       r40; run r32: peak 610 of 974, run r40: 611, no overflow; clean
+       run r44: 607 of 974, no overflow)
    * - C2
      - The pixel input path (``s_axis_tvalid`` to the unpacker's gate
        enable, +0.412 ns at ss in release 1.0 over about 1.3 mm) has no
@@ -173,7 +174,8 @@ project scripts.
      - the region rebuilt on run r18's placement (1,675 tracks moved to the
        corner, 0 spread); the path's slack at global route of the
        derivative (run r32: +0.221 ns at ss; run r40, after the repairs at
-       global route: +0.276 ns)
+       global route: +0.276 ns; a trial of run r44's tree at global route:
+       +1.015 ns)
    * - C3
      - The floorplan settings are hashed into ``rdn``'s stages, so a
        per-level edit reruns release 1.0 and can change its databases.
@@ -181,5 +183,7 @@ project scripts.
      - The derivative's settings live in a file of its own
        (``flow/levels/rdn_compact.mk``) that sets only variables the Tcl
        reads. No file hashed into ``rdn``'s stages changes.
-     - run r19, a clean rebuild of ``rdn``: ``routed.odb``, ``final.odb`` and
-       revision B's ``final.odb`` against the checksums of runs r16 to r18
+     - run r19, a clean rebuild of ``rdn``, and run r44, a clean
+       ``make signoff`` of all four levels side by side: ``routed.odb``,
+       ``final.odb`` and revision B's ``final.odb`` against the checksums of
+       runs r16 to r18 (equal in both)

@@ -383,6 +383,84 @@ mean, because the trunk balances the banks as one group and each write
 clock pin sits one buffer behind its read clock pin; balancing the columns
 one by one is the next step.
 
+Columns balanced (commit 07adaa5). The traces of run r43's macro clock pins
+on sign-off's extraction gave three causes. The line-buffer gate, and with
+it every column buffer, stood below the ``clk`` pin at x = 1,493 um, 1,120
+um from the west bank gates and 1,820 um from the east ones, so the east
+column's wire had three repeaters and the west one two, at 0.41 to 0.50 ns
+each at ss, and release 1.0's balancing evened out the middle columns only
+in part. Three bank gates drove both of their pin buffers directly, one of
+them 340 um away at the read clock pin (the post-route ECO had moved it
+there), which gave 0.62 to 0.65 ns at the gate's output. And bank 6's write
+clock wire was routed 1.9 mm long, west through the column channel of bank
+4 and back along the north outer channel (0.37 pF against 0.07 for the same
+wire at bank 0), which left its pin buffer's input at 0.62 ns and its pin
+0.8 ns after its read clock pin. ``flow/clock_trunk.tcl`` now:
+
+- puts the line-buffer gate, the column buffers and the line-buffer
+  registers' branches at the middle of the bank gates' span (x = 1,840 um,
+  the band's centre), so that the outer columns lie equally far from it;
+- repeats a column wire every 750 um (``RDN_TRUNK_COLUMN_REACH_UM``), one
+  repeater for the outer columns and none for the others;
+- measures the mean arrival at each column's bank gates on the placement
+  estimate and brings every column to the latest one by a chain of
+  ``clkbuf_4`` ahead of its buffer, in two passes;
+- gives every macro clock pin two buffers, one beside its bank gate and one
+  beside the pin, so that each gate drives two inputs a few microns away
+  and every pin sits two buffers behind its gate; the wire between the two
+  gets no repeater up to 800 um (``RDN_TRUNK_PIN_REACH_UM``; the farthest
+  pin is 780 um from its gate).
+
+On run r43's placement (trial at the tree stage, placement estimate, ss with
+the late derate) the bank gates of the five columns then arrive within
+0.08 ns of each other after five chain stages, and the macro clock pins at
+3.53 to 3.78 ns, -138 to +107 ps of the register mean of 3.67 ns, where the
+same trial with 500 um column repeaters and no column chains gave 3.31 to
+4.10 ns (-231 to +567 ps). At global route the trial had no overflow, the band's peak at 607 of
+974 tracks (62.3%), setup -0.017 ns at ss on one endpoint (-0.115 ns in run
+r43) and the pixel input at +1.015 ns.
+
+A detour like bank 6's cannot be foreseen at the tree stage, so the
+derivative's post-route ECO has a finishing round (``flow/eco_finish.tcl``,
+run twice between release 1.0's slew and hold rounds): on sign-off's slow
+extraction, a clock net over 0.48 ns gets a ``clkbuf_16`` (at the middle of
+a single load's wire, or at the centre of several loads), a small clock
+buffer over it takes the ``clkbuf_16`` size, and a data net over 0.45 ns
+gets a ``buf_8`` beside a weak driver or halfway to its loads, in the band
+or a channel. That is the round of commit 07adaa5, which run r44 used; on
+run r43's last slew database its first pass split eight nets. Commit
+0b6c0f2 changes it as the next paragraph describes.
+
+Run r44 (runs/r44_clean_checkout_four_levels.rst), a clean-checkout ``make
+signoff`` of commit 07adaa5, built the same tree as the trial above (the
+same arrivals to the picosecond) and routed it with no overflow. Its slew
+rounds left five clock nets: bank 6's write clock wire, routed round through
+bank 4's column channel as in run r43, bank 3's write clock wire, two
+root-tree nets carrying 11 and 14 antenna diodes, and a column wire at
+0.469 ns. The finishing round split four of them, and sign-off found no pin
+over the slew limit (``electrical`` passed; 39 misses in run r43). Every
+macro clock pin came within -163 to +211 ps of the register mean at ss
+(3.29 to 3.66 ns), and the mean insertion was 3.52, 1.95 and 1.29 ns at ss,
+tt and ff. The own clock check failed at ss on the reset synchronizer,
+441 ps after the register mean (bound 300): the finishing round had put a
+buffer in front of all the loads of a root net in each of its two passes,
+so the synchronizer's branch, 457 um from the net's driver, got two stages
+that only the net's far load needed. The round now groups a clock net's
+slow loads within 300 um and buffers only the group farthest from the
+driver, and on a data net with one load it cuts the routed path at its
+middle. On run r44's last slew
+database (trial, the flow's two finishing passes and its hold round) the
+first pass split two write clock wires in their column channels and took
+only the far load of each root net (the balancing buffer with its 11
+diodes, and the unpacker gate's leaf with 12 of its 14) behind a buffer;
+the second pass split nothing. Afterwards no pin was over 0.5 ns at ss on
+sign-off's extraction, and the own clock check (on its own extraction, as
+``make targets`` runs it) passed at ss, tt and ff: the reset synchronizer at
+-216 ps and the register file's ``axil_edge`` at -285 ps of the register
+mean at ss (bound 300). Those two root registers now lean early, 15 ps
+inside the bound, because the far loads no longer weigh on their nets. The
+next clean run shows the change on the whole flow.
+
 Global route
 ------------
 

@@ -123,20 +123,23 @@ clock input (floorplan note of the derivative, clock tree), so its clock
 insertion is shorter. On the final layouts and sign-off's extraction, the
 mean clock arrival at the registers after the ``clk`` pin is:
 
-======  ===============  ===============  ===============
-corner  ``rdn`` (r19)    compact, r41     compact, r43
-======  ===============  ===============  ===============
-ss      5.74 ns          3.14 ns          3.48 ns
-tt      3.17 ns          1.73 ns          1.92 ns
-ff      2.10 ns          1.15 ns          1.27 ns
-======  ===============  ===============  ===============
+======  ===============  ===============  ===============  ===============
+corner  ``rdn`` (r19)    compact, r41     compact, r43     compact, r44
+======  ===============  ===============  ===============  ===============
+ss      5.74 ns          3.14 ns          3.48 ns          3.52 ns
+tt      3.17 ns          1.73 ns          1.92 ns          1.95 ns
+ff      2.10 ns          1.15 ns          1.27 ns          1.29 ns
+======  ===============  ===============  ===============  ===============
 
 The chip brings ``clk`` early by these amounts; across corners they differ
-by 2.21 ns in run r43, against 3.64 ns for release 1.0. Run r43 adds
-repeaters on the trunk's long wires, which cost 0.34 ns at ss; ``axil_clk``
-arrives 3.54, 1.94 and 1.28 ns after its pin. Neither derivative run is
-signed off (slew on clock nets), so these figures may move with the
-trunk's repair.
+by 2.23 ns in run r44, against 3.64 ns for release 1.0. Run r43 added
+repeaters on the trunk's long wires, which cost 0.34 ns at ss; run r44
+(commit 07adaa5) balances the bank columns, and ``axil_clk`` arrives 3.41,
+1.87 and 1.23 ns after its pin there. In run r44 the macro clock pins
+arrive 3.29 to 3.66 ns after the ``clk`` pin at ss. No derivative run is
+signed off yet (run r44 failed only ``record``, a figure that the trunk
+moved), so these figures may still move with the post-route ECO's last
+change.
 
 Hand-off
 --------

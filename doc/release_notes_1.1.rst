@@ -11,21 +11,25 @@ Status
 ------
 
 Release 1.1 is **not released**. Release 1.0's levels are signed off and
-rebuild byte for byte (run r19). The derivative reaches GDS with ``make
-LEVEL=rdn_compact final`` (runs r41 and r43): no global-route overflow, no
-DRC violation, setup +0.245 ns at ss and hold +0.170 ns at ff on sign-off's
-extraction in run r43, in 4,991,561 um2 of die. Its sign-off fails on
-``electrical``: 39 pins over the 0.5 ns slew limit at ss in run r43 (104
-in run r41), most of them on clock nets.
+rebuild byte for byte (runs r19 and r44). Run r44, one ``make signoff`` of
+all four levels on a fresh clone of commit 07adaa5, passed ``rdn`` and
+``rdn_revb`` again and built the derivative to GDS with no global-route
+overflow, no DRC violation and no slew miss: setup +0.207 ns at ss and hold
++0.170 ns at ff on sign-off's extraction, in 4,991,561 um2 of die. Its
+sign-off failed on ``record`` alone (a figure that the new clock trunk
+moved, since recorded), and its own clock check failed at ss on the reset
+synchronizer (+441 ps, bound 300), whose cause commit 0b6c0f2 removes. The
+run stopped when the disk filled up, during the derivative's revision B
+layout.
 
-======================  ==============================  =========================================
-level                   verdict                         run
-======================  ==============================  =========================================
-``rdn``                 SIGNOFF PASS, 30 passed         r18, rebuilt identically by r19
-``rdn_revb``            SIGNOFF PASS, 31 passed         r18, rebuilt identically by r19
-``rdn_compact``         SIGNOFF FAIL, 28 passed         r43: ``electrical`` (39 slew misses)
-``rdn_compact_revb``    SIGNOFF FAIL, 29 passed         r43: ``electrical`` as in revision A
-======================  ==============================  =========================================
+======================  ====================================  =========================================
+level                   verdict                               run
+======================  ====================================  =========================================
+``rdn``                 SIGNOFF PASS, 30 passed               r18, rebuilt identically by r19 and r44
+``rdn_revb``            SIGNOFF PASS, 31 passed               r18, rebuilt identically by r19 and r44
+``rdn_compact``         SIGNOFF FAIL, 29 passed (``record``)  r44; with ``--record``: SIGNOFF PASS
+``rdn_compact_revb``    not reached                           r44 stopped during its layout
+======================  ====================================  =========================================
 
 What changed
 ------------
@@ -50,8 +54,18 @@ What changed
   because the step's own antenna repair left g-cells over capacity at the
   read edges on which every later incremental route stopped (runs r33 to
   r40). Its post-route ECO then needs two small slew rounds (23 and 5 nets).
-- The derivative's mean clock insertion is 3.48 ns at ss, 1.92 at tt and
-  1.27 at ff in run r43 (run r41: 3.14, 1.73, 1.15; release 1.0: 5.74,
+- The derivative's clock trunk puts the line-buffer gate at the middle of
+  the bank gates' span, brings the five bank columns to one arrival by
+  chains ahead of their buffers, and gives every macro clock pin a buffer
+  beside its gate and one beside the pin (run r44: macro clock pins within
+  -163 to +211 ps of the register mean at ss, against up to +877 ps in run
+  r43).
+- The derivative's post-route ECO has a finishing round
+  (``flow/eco_finish.tcl``, twice between the slew and hold rounds) that
+  splits what is left over the slew limit, clock nets included; release
+  1.0's ECO leaves clock nets alone.
+- The derivative's mean clock insertion is 3.52 ns at ss, 1.95 at tt and
+  1.29 at ff in run r44 (run r43: 3.48, 1.92, 1.27; release 1.0: 5.74,
   3.17, 2.10), with 10.2 mW of clock power against 18.9 (integration notes).
 - The own checks take each level's settings: the outline against the
   level's core and area goal, and the outer channels against their setting.
@@ -61,18 +75,19 @@ What changed
 Open items
 ----------
 
-- ``rdn_compact`` fails ``electrical`` (run r43): 39 pins over 0.5 ns at ss,
-  one data net at 1.064 ns and clock nets at 0.53 to 0.65 ns (two bank
-  gates' outputs, bank 6's write clock chain, a balancing buffer's net with
-  22 antenna diodes), which the post-route ECO leaves alone. Run r41 had 104
-  before the trunk got repeaters; run r42 with them stopped in its ECO with
-  GRT-0183 until the tree's non-default rules were taken off (run r43).
-  ``rdn_compact_revb`` fails the same check (run r43; 46 cells added, none
-  moved, all in the channels).
-- The own check of the macro clocks fails at ss: banks 6, 8 and 9 716 to
-  877 ps after the register mean in run r43 (bound 500; run r41: bank 8
-  576 ps). The trunk balances the banks as one group, not column by column.
-- The derivative's hand-off views and the clean-checkout ``make signoff`` of
-  all four levels (the release run).
+- The derivative's own clock check failed at ss in run r44 (reset
+  synchronizer 441 ps after the register mean, bound 300). Commit 0b6c0f2
+  changes the ECO's finishing round so that it buffers only the far loads
+  of a clock net; on run r44's last slew database that passed the check at
+  every corner (worst -285 ps at ss) with no slew miss, but no whole run
+  has used it yet.
+- ``record``: runs/signoff.csv holds run r44's figures for ``rdn_compact``
+  (recorded with ``--record``) and run r43's for ``rdn_compact_revb``; the
+  next clean run must stay within 2% of them.
+- The clean-checkout ``make signoff`` of all four levels (the release run)
+  has not passed: run r44 stopped on a full disk. Hand-off views and release
+  runs of the derivative follow it.
+- The derivative's mean insertion at ss, 3.52 ns in run r44, is 0.02 ns over
+  the aim of 3.5 ns.
 - Release 1.0's open items stand: the release bar for mutants (24 of 30
   with the main testbench alone, bar 26), mutant 11, and metal fill.

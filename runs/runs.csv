@@ -43,3 +43,5 @@ r41,2c81f83,global route (rdn_compact),-0.115,-1.230,,0,,,r41_compact_full_run.r
 r41,2c81f83,final (rdn_compact),0.376,0,0.166,0,0,455215,r41_compact_full_run.rst
 r42,84abf27,ECO setup rounds (rdn_compact),0.115,0,,0,0,,r42_compact_trunk_repeaters.rst
 r43,dd7a287,final (rdn_compact),0.245,0,0.170,0,0,457147,r43_compact_trunk_without_rules.rst
+r44,07adaa5,final (rdn; clean checkout of four levels),0.412,0,0.131,0,0,484331,r44_clean_checkout_four_levels.rst
+r44,07adaa5,final (rdn_compact; clean checkout of four levels),0.207,0,0.170,0,0,455961,r44_clean_checkout_four_levels.rst

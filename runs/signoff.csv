@@ -18,19 +18,19 @@ rdn,wire_length_um,2.30845e+06
 rdn_compact,bench_cycles,72522
 rdn_compact,bench_latency_extra_clocks,39
 rdn_compact,bench_throughput_pct,100
-rdn_compact,cell_area_um2,457147
+rdn_compact,cell_area_um2,455961
 rdn_compact,core_area_um2,4.93658e+06
 rdn_compact,die_area_um2,4.99156e+06
-rdn_compact,excepted_endpoints,1732
+rdn_compact,excepted_endpoints,1750
 rdn_compact,exceptions,8
-rdn_compact,hold_slack_ns,0.170089
+rdn_compact,hold_slack_ns,0.169862
 rdn_compact,max_delays_ns,52.12
 rdn_compact,period_ns,12.12
-rdn_compact,power_mw,79.4803
-rdn_compact,setup_slack_ns,0.244695
+rdn_compact,power_mw,79.4097
+rdn_compact,setup_slack_ns,0.207184
 rdn_compact,synth_cells,40500
-rdn_compact,timed_endpoints,29553
-rdn_compact,wire_length_um,2.17682e+06
+rdn_compact,timed_endpoints,29562
+rdn_compact,wire_length_um,2.17216e+06
 rdn_compact_revb,bench_cycles,72522
 rdn_compact_revb,bench_latency_extra_clocks,39
 rdn_compact_revb,bench_throughput_pct,100

@@ -13,7 +13,7 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![routed layout](runs/layout.png)
 
-![compact derivative, routed, run r43](runs/layout_compact.png)
+![compact derivative, routed, run r44](runs/layout_compact.png)
 
 A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
 and targets in a die of at most 5.0 mm2 (3,692.42 x 1,351.84 um), and
@@ -27,23 +27,21 @@ doc/floorplan_compact.rst.
 |---|---|---|---|
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
-| `rdn_compact` | **not signed off**: SIGNOFF FAIL, 28 passed, `electrical` failed | r43 (runs/r43_compact_trunk_without_rules.rst); r41 before the trunk's repair | die 4,991,561 um2, 67.6% routed; setup +0.245 ns at ss, hold +0.170 ns at ff, DRC and LVS clean; 39 pins over the 0.5 ns slew limit at ss (104 in r41), most on bank gate and trunk clock nets; own check `clocks` fails at ss (banks 6, 8, 9 716 to 877 ps after the register mean) |
-| `rdn_compact_revb` | **not signed off**: SIGNOFF FAIL, 29 passed, `electrical` failed as in revision A | r43 | 46 cells added (45 by the ECO, 1 antenna diode), 0 moved, 27 removed, all in the channels (`scripts/check_eco_cells.py`); frozen, equiv, goals, DRC and LVS pass; scan shifts through every chain |
+| `rdn_compact` | **not signed off**. Clean run r44 (commit 07adaa5): SIGNOFF FAIL, 29 passed, only `record` failed (excepted endpoints 1,750 against the 1,732 recorded from run r43, moved by the new clock trunk); `signoff run --record` on the same databases: SIGNOFF PASS, 29 passed. Own check `clocks` fails at ss (reset synchronizer 441 ps after the register mean, bound 300); commit 0b6c0f2 fixes its cause, shown on a trial, not yet in a whole run | r44 (runs/r44_clean_checkout_four_levels.rst) | die 4,991,561 um2, 67.5% routed; setup +0.207 ns at ss, hold +0.170 ns at ff; DRC and LVS clean; no pin over the slew limit (39 in run r43); macro clock pins -163 to +211 ps of the register mean at ss |
+| `rdn_compact_revb` | **not signed off**: not reached in run r44, which stopped during its layout | r44; r43 before | run r44: the revision B ECO changed 5 endpoints, added 45 cells and removed 27, rerouted 75 nets; run r43: SIGNOFF FAIL, 29 passed, `electrical` as revision A then |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
-rdn` and `SIGNOFF PASS rdn_revb` with every own check passing. Run r19
-(runs/r19_release_rebuild.rst) rebuilt release 1.0 from a fresh clone of
-commit f5a2036, which added the derivative's levels, and every database
-came out byte for byte equal to run r18's (`routed.odb` 0a952af0...,
-`final.odb` 21c897bc..., revision B's `final.odb` 0e92ed0e...), with both
-levels again `SIGNOFF PASS`. Figures on paths through the SRAMs, the power
-and the IR drop rest on the SRAMs' typical-only model and are estimates.
-The derivative's figures come from run r43
-(runs/r43_compact_trunk_without_rules.rst, commit dd7a287, from the tree
-stage on run r41's placement) and run r41 (runs/r41_compact_full_run.rst,
-from synthesis with the settings of commit 2c81f83), and its floorplan and
-global-route trials from runs r20 to r40.
+rdn` and `SIGNOFF PASS rdn_revb` with every own check passing. Runs r19
+(fresh clone of f5a2036, which added the derivative's levels) and r44
+(fresh clone of 07adaa5, all four levels side by side) rebuilt release
+1.0's databases byte for byte (`routed.odb` 0a952af0..., `final.odb`
+21c897bc..., revision B's `final.odb` 0e92ed0e...), and both gave `SIGNOFF
+PASS rdn` and `SIGNOFF PASS rdn_revb` again with every own check passing.
+Figures on paths through the SRAMs, the power and the IR drop rest on the
+SRAMs' typical-only model and are estimates. The derivative's figures come
+from run r44 (runs/r44_clean_checkout_four_levels.rst), and its earlier runs
+and trials from runs r20 to r43.
 
 - Revision A: `SIGNOFF PASS rdn`, 30 passed. Setup +0.412 ns at ss, hold
   +0.131 ns at ff, no slew, capacitance or fanout miss (worst 0.450 ns and
@@ -60,35 +58,26 @@ global-route trials from runs r20 to r40.
   alone: the main testbench by itself catches 24 of 30 (bar 26), because
   the white-box bench does not count at a release (runs/release_r17.rst).
 - The compact derivative is not signed off. Thirteen runs judged its
-  floorplans at global route (runs r20 to r32), and runs r33 to r40 found
-  why the global-route step's own repair could not be used there: the
-  repair routes, but the antenna repair after it (600 to 1,200 diodes) left
-  g-cells over capacity at the south read edge, on which every later
-  incremental route stops. The derivative now runs the same repairs after
-  the step with congestion allowed in their routes (`flow/grt_repair.tcl`).
-- Run r41 (`make LEVEL=rdn_compact final` from synthesis, commit 2c81f83)
-  reached GDS: no global-route overflow, no DRC violation, the post-route
-  ECO's slew rounds down to 23 and 5 nets. `signoff run` gave SIGNOFF FAIL
-  with 28 checks passed: setup +0.376 ns at ss, hold +0.166 ns, LVS, DRC,
-  IR and clocks pass, and `electrical` fails on 104 pins over the 0.5 ns
-  slew limit at ss, most of them on the derivative's clock trunk, whose
-  branch wires run up to 1.8 mm from the band's centre and which the ECO
-  leaves alone. The own check of the macro clocks fails at ss as well (bank
-  8 576 ps after the register mean, bound 500). Revision B applied cleanly
-  (45 cells added, none moved, all in the channels) and fails the same
-  electrical check. Mean clock insertion at the registers: 3.14 ns at ss,
-  1.73 at tt, 1.15 at ff, against 5.74, 3.17 and 2.10 in release 1.0.
-- Run r42 (runs/r42_compact_trunk_repeaters.rst) put repeaters on the
-  trunk's long wires and a buffer beside each write clock pin, and its
-  post-route ECO stopped with GRT-0183 after the router dropped a clock
-  net's non-default rule. Run r43 (commit dd7a287, the tree's non-default
-  rules taken off) reached GDS: every ECO round routed, setup +0.245 ns at
-  ss, hold +0.170 ns, and `signoff run` gave SIGNOFF FAIL with 28 passed and
-  `electrical` failed on 39 pins over 0.5 ns at ss: one data net at
-  1.064 ns and clock nets of 0.53 to 0.65 ns (two bank gates' outputs, bank
-  6's write clock chain, a balancing buffer's net with 22 antenna diodes).
-  The own macro-clock check fails at ss with the east banks 716 to 877 ps
-  late. Mean clock insertion 3.48, 1.92 and 1.27 ns at ss, tt and ff.
+  floorplans at global route (runs r20 to r32); runs r33 to r40 moved the
+  global-route step's repairs after the step (`flow/grt_repair.tcl`); runs
+  r41 to r43 reached GDS and failed sign-off on slew at the clock trunk and
+  the bank gates (104, then 39 pins over 0.5 ns at ss), with the east banks
+  up to 877 ps late.
+- Run r44, a clean-checkout `make signoff` of all four levels on commit
+  07adaa5 (balanced bank columns, two buffers per macro clock pin, a
+  finishing slew round in the post-route ECO), stopped at 22:28 when the
+  disk filled up, after release 1.0's two levels had passed and during the
+  derivative's revision B layout. The derivative's revision A: SIGNOFF FAIL
+  with 29 passed and only `record` failed; electrical passed with no slew
+  miss, setup +0.207 ns at ss, hold +0.170 ns, DRC and LVS clean, every
+  macro clock pin within -163 to +211 ps of the register mean. Its own
+  clock check failed at ss on the reset synchronizer (+441 ps, bound 300),
+  because the finishing round had buffered all loads of two root-tree nets
+  twice; commit 0b6c0f2 buffers only the far group, and a trial on run
+  r44's last slew database passed the slew limit and the clock check at
+  every corner (worst -285 ps at ss). Mean insertion 3.52, 1.95 and 1.29 ns
+  at ss, tt and ff (release 1.0: 5.74, 3.17, 2.10), clock power 10.2 mW
+  against 18.9.
 
 **RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
@@ -142,11 +131,11 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | release bars | `signoff run --release` fails `mutants` at both levels: 24 of 30 with the main testbench alone, bar 26 (runs r17 and r18; 23 of 30 for revision A, where the proof of mutant 12 stayed undecided) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
-| `rdn_compact` sign-off | SIGNOFF FAIL on `electrical`: 39 pins over 0.5 ns at ss, worst 1.064 ns (run r43; 104 in run r41) | one data net after the ECO's second slew round; bank gate nets under the 500 um repeater reach (0.62 to 0.65 ns), bank 6's write clock chain, and antenna diodes on a balancing buffer's net; the post-route ECO leaves clock nets alone. Next: a shorter reach on gate nets and a buffer at each bank gate |
-| `rdn_compact` macro clocks (own check) | banks 6, 8 and 9 716 to 877 ps after the register mean at ss (run r43; r41: bank 8 576 ps) | the trunk balances the banks as one group against the registers, and the write clock pins sit one buffer behind the read clock pins; the east columns sit behind the longest trunk. Next: balancing column by column |
-| `rdn_compact_revb` | SIGNOFF FAIL on `electrical` (run r43), the same 39 pins as revision A | follows revision A's repair |
-| release 1.1 | no clean-checkout `make signoff` of the four levels yet; from this commit it would build the derivative to GDS and fail its sign-off on `electrical` as run r43 did; no hand-off views or release runs of the derivative | follows the derivative's sign-off |
-| clock insertion of the derivative | run r43: 3.48 ns at ss, 1.92 at tt, 1.27 at ff (aim 3.5 ns at ss met; run r41 3.14, 1.73, 1.15); clock power 10.2 against 18.9 mW | measured; the level is not signed off |
+| `rdn_compact` sign-off | run r44: SIGNOFF FAIL on `record` alone (1,750 excepted endpoints against 1,732); after `--record` on r44's databases SIGNOFF PASS, 29 passed; runs/signoff.csv now holds r44's figures | the new clock trunk moved the figure; a clean run of one commit must now pass `record` as well |
+| `rdn_compact` own clock check | run r44: reset synchronizer 441 ps after the register mean at ss (bound 300) | the ECO's finishing round buffered every load of two root nets in each pass; commit 0b6c0f2 buffers only the far group (trial on r44's database: passes at every corner, worst -285 ps at ss); not yet in a whole run |
+| `rdn_compact_revb` | not signed off: run r44 stopped during its layout; runs/signoff.csv holds run r43's figures for it | follows revision A |
+| release 1.1 | no clean-checkout `make signoff` has passed all four levels: run r44 stopped on a full disk after release 1.0's levels had passed again; the next one is of commit 0b6c0f2 or later, and must reproduce r44's derivative figures within 2%; no hand-off views or release runs of the derivative yet | follows the derivative's sign-off |
+| clock insertion of the derivative | run r44: 3.52 ns at ss, 1.95 at tt, 1.29 at ff (aim 3.5 ns at ss missed by 0.02 ns; run r43 3.48, run r41 3.14); clock power 10.2 against 18.9 mW | the column chains and the pin buffers add stages; measured, the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
 
 Hand-off views of both revisions come from run r17 (runs/handoff_r17.rst),
