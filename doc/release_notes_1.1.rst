@@ -28,7 +28,7 @@ level                   verdict                               run
 ``rdn``                 SIGNOFF PASS, 30 passed               r18, rebuilt identically by r19 and r44
 ``rdn_revb``            SIGNOFF PASS, 31 passed               r18, rebuilt identically by r19 and r44
 ``rdn_compact``         SIGNOFF FAIL, 29 passed (``record``)  r44; with ``--record``: SIGNOFF PASS
-``rdn_compact_revb``    not reached                           r44 stopped during its layout
+``rdn_compact_revb``    not reached                           r44 stopped in its layout; rerun: antenna
 ======================  ====================================  =========================================
 
 What changed
@@ -84,6 +84,10 @@ Open items
 - ``record``: runs/signoff.csv holds run r44's figures for ``rdn_compact``
   (recorded with ``--record``) and run r43's for ``rdn_compact_revb``; the
   next clean run must stay within 2% of them.
+- ``rdn_compact_revb``: on run r44's databases the revision B ECO's antenna
+  session stopped with one violation left on ``u_linebuf/u_xbar/_0369_``
+  after three diodes beside one pin, so revision B has no layout on the
+  current derivative yet (run r43's database needed one diode).
 - The clean-checkout ``make signoff`` of all four levels (the release run)
   has not passed: run r44 stopped on a full disk. Hand-off views and release
   runs of the derivative follow it.

@@ -23,7 +23,8 @@ Verdicts
   SIGNOFF PASS rdn_revb: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF FAIL rdn_compact (not signed off): 29 passed; failed: record;
     not applicable: frozen, rebuilt, levels, faults
-  rdn_compact_revb: not reached (the run stopped during its layout)
+  rdn_compact_revb: not reached (the run stopped during its layout; run
+    again, the ECO's antenna session stopped with one violation left)
 
 - ``rdn`` and ``rdn_revb``: every database equalled run r18's byte for byte
   (``routed.odb`` 0a952af0..., ``final.odb`` 21c897bc..., revision B's
@@ -72,9 +73,17 @@ Revision B of the derivative
 
 The revision B ECO (``flow/eco_revb.tcl``) on this run's final database
 changed 5 endpoints: 45 cells added, 27 removed, 75 nets rerouted, as on
-run r43's database. Its antenna session had added four diodes and was in
-its detailed route when the run stopped, so neither its layout nor its
-sign-off exists.
+run r43's database. Its antenna session was in its detailed route when the
+run stopped. Run again on the same databases in the same checkout (``make
+LEVEL=rdn_compact revb-layout``), the antenna session (``flow/eco_antenna.tcl``)
+stopped with "antenna violations left after 5 repairs": the crossbar net
+``u_linebuf/u_xbar/_0369_`` kept one violation at the pin
+``u_linebuf/u_xbar/place13855/A`` after three diodes were put beside that
+pin (``eco_diode_0``, ``_2``, ``_3``), so revision B has no layout on this
+run and was not signed off. On run r43's database the same ECO needed one
+diode. The cause, why further diodes at the pin do not clear the ratio, is
+open; the ``signoff run`` that followed read no layout and counts for
+nothing.
 
 Post-route ECO of the derivative
 --------------------------------

@@ -25,10 +25,10 @@ doc/floorplan_compact.rst.
 
 | level | verdict | run | figures |
 |---|---|---|---|
-| `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18, and r19 on commit f5a2036 | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
-| `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, and r19 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
+| `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18; r19 (commit f5a2036) and r44 (commit 07adaa5) rebuilt it identically | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
+| `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, r19, r44 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
 | `rdn_compact` | **not signed off**. Clean run r44 (commit 07adaa5): SIGNOFF FAIL, 29 passed, only `record` failed (excepted endpoints 1,750 against the 1,732 recorded from run r43, moved by the new clock trunk); `signoff run --record` on the same databases: SIGNOFF PASS, 29 passed. Own check `clocks` fails at ss (reset synchronizer 441 ps after the register mean, bound 300); commit 0b6c0f2 fixes its cause, shown on a trial, not yet in a whole run | r44 (runs/r44_clean_checkout_four_levels.rst) | die 4,991,561 um2, 67.5% routed; setup +0.207 ns at ss, hold +0.170 ns at ff; DRC and LVS clean; no pin over the slew limit (39 in run r43); macro clock pins -163 to +211 ps of the register mean at ss |
-| `rdn_compact_revb` | **not signed off**: not reached in run r44, which stopped during its layout | r44; r43 before | run r44: the revision B ECO changed 5 endpoints, added 45 cells and removed 27, rerouted 75 nets; run r43: SIGNOFF FAIL, 29 passed, `electrical` as revision A then |
+| `rdn_compact_revb` | **not signed off**: not reached in run r44, which stopped during its layout; run again on r44's databases, the ECO's antenna session stopped with one violation left on crossbar net `_0369_` after three diodes at one pin | r44; r43 before | run r44: the revision B ECO changed 5 endpoints, added 45 cells and removed 27, rerouted 75 nets; run r43: SIGNOFF FAIL, 29 passed, `electrical` as revision A then |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
@@ -53,7 +53,8 @@ and trials from runs r20 to r43.
   The ECO added 43 cells, moved none and removed 26 crossbar gates, all
   inside the ECO region and the macro channels, and rerouted 73 nets. Setup
   +0.402 ns, hold +0.131 ns. Its netlist shifts through every chain.
-- The flow repeats exactly: runs r16 to r19 built byte-identical databases.
+- The flow repeats exactly: runs r16 to r19 and r44 built byte-identical
+  databases of release 1.0.
 - `signoff run --release` fails at both levels of release 1.0 on `mutants`
   alone: the main testbench by itself catches 24 of 30 (bar 26), because
   the white-box bench does not count at a release (runs/release_r17.rst).
@@ -124,6 +125,28 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | scan | every chain shifts | 9 passed, 0 failed | scripts/scan_shift.py |
 | bench on revision B | every run passes | 12 of 12, with `edges_b` and the workload against the model's revision B | `make revb-bench` |
 
+### Compact derivative, revision A against the targets (run r44)
+
+Not signed off: the own clock check fails at ss in this run, and
+``record`` failed before its figures were renewed.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| die area | at most 5,000,000 um2 | 4,991,561 um2 (3,692.42 x 1,351.84 um) | sign-off `goals` |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.207 ns (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.170 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.431 ns at ss, met | sign-off `clocks` |
+| port registers against the register mean | 300 ps (own check) | reset synchronizer +441 ps at ss: **fails**; tt and ff pass | scripts/check_clocks.tcl |
+| macro clock pins against the register mean | 500 ps (own check) | -163 to +211 ps at ss | scripts/check_clocks.tcl |
+| slew and capacitance | Liberty and SDC limits | none over | sign-off `electrical` |
+| static IR drop | 3% per rail | 0.344 mV (sign-off); VDD 0.36, VSS 0.37 mV (own check), at 79.4 mW (estimate) | sign-off `ir` |
+| outline | the level's core and 65% at the floorplan | 65.2% at the floorplan, 67.5% routed, die 2.731:1 | scripts/check_outline.tcl |
+| pins | none on the south edge | none | scripts/check_pin_edges.tcl |
+| latency, throughput | at most 45 clocks; one pixel per clock | 39 clocks; 100% | bench `workload` |
+| scan | eight chains shift | 6,282 flops in 8 chains, all shift | scripts/scan_shift.py |
+| DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| clock insertion | aim 3.5 ns at ss | 3.52 ns at ss, 1.95 at tt, 1.29 at ff | sign-off `clocks` |
+
 ### Open items
 
 | item | figure (run) | cause |
@@ -133,7 +156,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | `rdn_compact` sign-off | run r44: SIGNOFF FAIL on `record` alone (1,750 excepted endpoints against 1,732); after `--record` on r44's databases SIGNOFF PASS, 29 passed; runs/signoff.csv now holds r44's figures | the new clock trunk moved the figure; a clean run of one commit must now pass `record` as well |
 | `rdn_compact` own clock check | run r44: reset synchronizer 441 ps after the register mean at ss (bound 300) | the ECO's finishing round buffered every load of two root nets in each pass; commit 0b6c0f2 buffers only the far group (trial on r44's database: passes at every corner, worst -285 ps at ss); not yet in a whole run |
-| `rdn_compact_revb` | not signed off: run r44 stopped during its layout; runs/signoff.csv holds run r43's figures for it | follows revision A |
+| `rdn_compact_revb` | not signed off: run r44 stopped during its layout; run again on r44's databases, the antenna session of the revision B ECO (`flow/eco_antenna.tcl`) stopped with one violation left on `u_linebuf/u_xbar/_0369_` at `place13855/A` after three diodes beside the pin (run r43's database needed one diode); runs/signoff.csv holds run r43's figures for it | why more diodes at the pin do not clear the ratio is not yet known |
 | release 1.1 | no clean-checkout `make signoff` has passed all four levels: run r44 stopped on a full disk after release 1.0's levels had passed again; the next one is of commit 0b6c0f2 or later, and must reproduce r44's derivative figures within 2%; no hand-off views or release runs of the derivative yet | follows the derivative's sign-off |
 | clock insertion of the derivative | run r44: 3.52 ns at ss, 1.95 at tt, 1.29 at ff (aim 3.5 ns at ss missed by 0.02 ns; run r43 3.48, run r41 3.14); clock power 10.2 against 18.9 mW | the column chains and the pin buffers add stages; measured, the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
