@@ -85,9 +85,10 @@ Open items
   (recorded with ``--record``) and run r43's for ``rdn_compact_revb``; the
   next clean run must stay within 2% of them.
 - ``rdn_compact_revb``: on run r44's databases the revision B ECO's antenna
-  session stopped with one violation left on ``u_linebuf/u_xbar/_0369_``
-  after three diodes beside one pin, so revision B has no layout on the
-  current derivative yet (run r43's database needed one diode).
+  session stopped with one violation left on ``u_linebuf/u_xbar/_0369_``:
+  the gate is a revision A buffer in the band, and revision B's diodes
+  must stand in the channels, about 220 um away. Revision B has no layout
+  on the current derivative yet (run r43's database needed one diode).
 - The clean-checkout ``make signoff`` of all four levels (the release run)
   has not passed: run r44 stopped on a full disk. Hand-off views and release
   runs of the derivative follow it.

@@ -78,12 +78,16 @@ run stopped. Run again on the same databases in the same checkout (``make
 LEVEL=rdn_compact revb-layout``), the antenna session (``flow/eco_antenna.tcl``)
 stopped with "antenna violations left after 5 repairs": the crossbar net
 ``u_linebuf/u_xbar/_0369_`` kept one violation at the pin
-``u_linebuf/u_xbar/place13855/A`` after three diodes were put beside that
+``u_linebuf/u_xbar/place13855/A`` after three diodes were added for that
 pin (``eco_diode_0``, ``_2``, ``_3``), so revision B has no layout on this
 run and was not signed off. On run r43's database the same ECO needed one
-diode. The cause, why further diodes at the pin do not clear the ratio, is
-open; the ``signoff run`` that followed read no layout and counts for
-nothing.
+diode. The gate is a revision A buffer in the band (``buf_4`` at x 1,754
+um, y 778 um), and revision B's cells must stay in the ECO region and the
+macro channels, so the session puts each diode at the nearest channel
+point, about 220 um from the gate, where it does not protect it; the two
+jumper rounds before the diodes did not clear it either. A fix (a layer hop
+or a route of the net that reaches the gate from above) is open. The
+``signoff run`` that followed read no layout and counts for nothing.
 
 Post-route ECO of the derivative
 --------------------------------

@@ -28,7 +28,7 @@ doc/floorplan_compact.rst.
 | `rdn` (release 1.0, revision A) | SIGNOFF PASS, 30 passed | r18; r19 (commit f5a2036) and r44 (commit 07adaa5) rebuilt it identically | setup +0.412 ns at ss, hold +0.131 ns at ff, die 6,839,543 um2 |
 | `rdn_revb` (release 1.0, revision B) | SIGNOFF PASS, 31 passed | r18, r19, r44 | 43 cells added, 0 moved; setup +0.402 ns, hold +0.131 ns |
 | `rdn_compact` | **not signed off**. Clean run r44 (commit 07adaa5): SIGNOFF FAIL, 29 passed, only `record` failed (excepted endpoints 1,750 against the 1,732 recorded from run r43, moved by the new clock trunk); `signoff run --record` on the same databases: SIGNOFF PASS, 29 passed. Own check `clocks` fails at ss (reset synchronizer 441 ps after the register mean, bound 300); commit 0b6c0f2 fixes its cause, shown on a trial, not yet in a whole run | r44 (runs/r44_clean_checkout_four_levels.rst) | die 4,991,561 um2, 67.5% routed; setup +0.207 ns at ss, hold +0.170 ns at ff; DRC and LVS clean; no pin over the slew limit (39 in run r43); macro clock pins -163 to +211 ps of the register mean at ss |
-| `rdn_compact_revb` | **not signed off**: not reached in run r44, which stopped during its layout; run again on r44's databases, the ECO's antenna session stopped with one violation left on crossbar net `_0369_` after three diodes at one pin | r44; r43 before | run r44: the revision B ECO changed 5 endpoints, added 45 cells and removed 27, rerouted 75 nets; run r43: SIGNOFF FAIL, 29 passed, `electrical` as revision A then |
+| `rdn_compact_revb` | **not signed off**: not reached in run r44, which stopped during its layout; run again on r44's databases, the ECO's antenna session stopped with one violation left on crossbar net `_0369_`: its gate lies in the band, 220 um from the channels where revision B's diodes must stand | r44; r43 before | run r44: the revision B ECO changed 5 endpoints, added 45 cells and removed 27, rerouted 75 nets; run r43: SIGNOFF FAIL, 29 passed, `electrical` as revision A then |
 
 Release 1.0's figures come from run r18 (runs/r18_clean_checkout.rst), one
 `make signoff` on a fresh clone of commit e85a7c6 that gave `SIGNOFF PASS
@@ -156,7 +156,7 @@ Not signed off: the own clock check fails at ss in this run, and
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | `rdn_compact` sign-off | run r44: SIGNOFF FAIL on `record` alone (1,750 excepted endpoints against 1,732); after `--record` on r44's databases SIGNOFF PASS, 29 passed; runs/signoff.csv now holds r44's figures | the new clock trunk moved the figure; a clean run of one commit must now pass `record` as well |
 | `rdn_compact` own clock check | run r44: reset synchronizer 441 ps after the register mean at ss (bound 300) | the ECO's finishing round buffered every load of two root nets in each pass; commit 0b6c0f2 buffers only the far group (trial on r44's database: passes at every corner, worst -285 ps at ss); not yet in a whole run |
-| `rdn_compact_revb` | not signed off: run r44 stopped during its layout; run again on r44's databases, the antenna session of the revision B ECO (`flow/eco_antenna.tcl`) stopped with one violation left on `u_linebuf/u_xbar/_0369_` at `place13855/A` after three diodes beside the pin (run r43's database needed one diode); runs/signoff.csv holds run r43's figures for it | why more diodes at the pin do not clear the ratio is not yet known |
+| `rdn_compact_revb` | not signed off: run r44 stopped during its layout; run again on r44's databases, the antenna session of the revision B ECO (`flow/eco_antenna.tcl`) stopped with one violation left on `u_linebuf/u_xbar/_0369_` at `place13855/A` after three diodes (run r43's database needed one diode); runs/signoff.csv holds run r43's figures for it | the gate is a revision A buffer in the band, and revision B's diodes must stand in the channels, about 220 um away, where they do not protect it; the jumper rounds did not clear it; a layer hop or another route of the net is the next step |
 | release 1.1 | no clean-checkout `make signoff` has passed all four levels: run r44 stopped on a full disk after release 1.0's levels had passed again; the next one is of commit 0b6c0f2 or later, and must reproduce r44's derivative figures within 2%; no hand-off views or release runs of the derivative yet | follows the derivative's sign-off |
 | clock insertion of the derivative | run r44: 3.52 ns at ss, 1.95 at tt, 1.29 at ff (aim 3.5 ns at ss missed by 0.02 ns; run r43 3.48, run r41 3.14); clock power 10.2 against 18.9 mW | the column chains and the pin buffers add stages; measured, the level is not signed off |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
