@@ -185,6 +185,28 @@ net is routed again. Every detailed route of the ECO runs through
 ``eco_detailed_route``, which destroys the wires of the nets that a
 ``DRT-1231`` names and routes again, twice at most.
 
+Layer hop (the derivative only). On run r44's derivative the ECO's new
+route of the revision A net ``u_linebuf/u_xbar/_0369_`` climbed about
+230 um up the band on met1 and met2 to the revision A buffer
+``place13855`` and broke the met2 side-area rule at its input (708 against
+400). The gate lies in the band, so its diodes went to a channel point
+about 220 um away; neither they nor two jumper rounds cleared it, and the
+antenna session stopped after five rounds. A level may therefore name a
+script (``RDN_REVB_ANTENNA_TCL``) that runs between the ECO and its antenna
+session, and the derivative names ``flow/eco_antenna_hop.tcl``. For every
+violation at a gate outside the channels and the ECO region, on met1 or
+met2, it takes the part of the net's global-route guides that reaches the
+gate on met2 and below, moves it up two layers (met1 to met3, met2 to met4)
+with a via stack on each pin's cell, destroys the net's wires and routes
+the net again. The gate then meets the long wire on met4 only, where the
+driver's diffusion is joined too. It adds and moves no cell, fails if a
+violation outside the channels is left or is on another layer, and leaves
+the rest to the antenna session. Run on revision B of r44's derivative, it
+lifted 19 guides of ``_0369_``; the net came back on met3 and met4 with no
+violation, and the antenna session had only the tap net ``net18411`` left,
+whose gate stands in a channel. Release 1.0's levels name no such script,
+so their stage hashes are unchanged.
+
 The flow's diodes on the old input net of a changed endpoint are moved to
 its new net, because they stand beside the endpoint and removing them would
 change a cell outside the crossbar.
