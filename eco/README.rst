@@ -185,27 +185,41 @@ net is routed again. Every detailed route of the ECO runs through
 ``eco_detailed_route``, which destroys the wires of the nets that a
 ``DRT-1231`` names and routes again, twice at most.
 
-Layer hop (the derivative only). On run r44's derivative the ECO's new
-route of the revision A net ``u_linebuf/u_xbar/_0369_`` climbed about
-230 um up the band on met1 and met2 to the revision A buffer
-``place13855`` and broke the met2 side-area rule at its input (708 against
-400). The gate lies in the band, so its diodes went to a channel point
-about 220 um away; neither they nor two jumper rounds cleared it, and the
-antenna session stopped after five rounds. A level may therefore name a
-script (``RDN_REVB_ANTENNA_TCL``) that runs between the ECO and its antenna
-session, and the derivative names ``flow/eco_antenna_hop.tcl``. For every
-violation at a gate outside the channels and the ECO region, on met1 or
-met2, it takes the part of the net's global-route guides that reaches the
-gate on met2 and below, moves it up two layers (met1 to met3, met2 to met4)
-with a via stack on each pin's cell, destroys the net's wires and routes
-the net again. The gate then meets the long wire on met4 only, where the
-driver's diffusion is joined too. It adds and moves no cell, fails if a
-violation outside the channels is left or is on another layer, and leaves
-the rest to the antenna session. Run on revision B of r44's derivative, it
-lifted 19 guides of ``_0369_``; the net came back on met3 and met4 with no
-violation, and the antenna session had only the tap net ``net18411`` left,
-whose gate stands in a channel. Release 1.0's levels name no such script,
+Finishing scripts (the derivative only). A level may name scripts
+(``RDN_REVB_FINISH_TCL``) that run in turn on the ECO's results before its
+antenna session; the derivative names two. Release 1.0's levels name none,
 so their stage hashes are unchanged.
+
+- ``flow/eco_revb_repeat.tcl``, repeaters. On the derivative the unpacker
+  stands by the west pins, so the tap chain of ``u_unpack/_330_`` runs about
+  1,470 um from the west column channel to the ECO region, and on revision
+  B of run r44's derivative sign-off read 0.580 ns of slew at ss at
+  ``u_unpack/eco_330_receive/A`` (limit 0.5), its only electrical miss. The
+  script reads every net that a new cell drives (a cell that revision A's
+  database lacks) on the platform's extraction at ss, and puts the slow
+  loads of a net over 0.38 ns behind a ``buf_16`` halfway between driver
+  and loads, at the nearest point of the channels or the ECO region, for at
+  most three passes. That extraction read the pin at 0.467 ns, 0.81 times
+  sign-off's figure, so 0.38 ns stands for about 0.47 ns at sign-off.
+- ``flow/eco_antenna_hop.tcl``, layer hop. On run r44's derivative the
+  ECO's new route of the revision A net ``u_linebuf/u_xbar/_0369_`` climbed
+  about 230 um up the band on met1 and met2 to the revision A buffer
+  ``place13855`` and broke the met2 side-area rule at its input (708
+  against 400). The gate lies in the band, so its diodes went to a channel
+  point about 220 um away; neither they nor two jumper rounds cleared it,
+  and the antenna session stopped after five rounds. For every violation at
+  a gate outside the channels and the ECO region, on met1 or met2, the
+  script takes the part of the net's global-route guides that reaches the
+  gate on met2 and below, moves it up two layers (met1 to met3, met2 to
+  met4) with a via stack on each pin's cell, destroys the net's wires and
+  routes the net again. The gate then meets the long wire on met4 only,
+  where the driver's diffusion is joined too. It adds and moves no cell,
+  fails if a violation outside the channels is left or is on another
+  layer, and leaves the rest to the antenna session. On revision B of r44's
+  derivative it lifted 19 guides of ``_0369_``; the net came back on met3
+  and met4 with no violation, and the antenna session had only the tap net
+  ``net18411`` left, whose gate stands in a channel (one diode, third
+  round).
 
 The flow's diodes on the old input net of a changed endpoint are moved to
 its new net, because they stand beside the endpoint and removing them would

@@ -17,21 +17,27 @@ revb-synth: revb-src
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile BUILD=$(REVB_LAYOUT) RTL_FILES="$(REVB_RTL)" synth
 
 # ECO on the routed revision A database
-# A level may name a script (RDN_REVB_ANTENNA_TCL) that runs between the ECO
-# and its antenna session; it joins the stage's hash for that level only.
-REVB_HOOKS := RDN_REVB_ANTENNA_TCL
-REVB_ANTENNA = $(call level_hooks,$(REVB_HOOKS))
+# A level may name scripts (RDN_REVB_FINISH_TCL) that run in turn between
+# the ECO and its antenna session, on the ECO's results, each with sign-off's
+# parasitics of the result before it (extracted under revision A's
+# configuration, whose layout can be named on the command line); they join
+# the stage's hash for that level only.
+REVB_HOOKS := RDN_REVB_FINISH_TCL
+REVB_FINISH = $(call level_hooks,$(REVB_HOOKS))
 
 $(STAMPS)/revb_eco.hash: $(RDN_ECO_START) revb-synth FORCE
 	$(call hash_inputs,$(RDN_ECO_START) $(REVB_LAYOUT)/synth.v $(REVB_RESULTS)/1_synth.odb \
-	  $(addprefix $(ROOT)/flow/,eco_revb.tcl eco_antenna.tcl eco_common.tcl settings.tcl route.tcl route.mk constraints/rdn_flow.sdc constraints/rdn_func.sdc) $(REVB_ANTENNA))
+	  $(addprefix $(ROOT)/flow/,eco_revb.tcl eco_antenna.tcl eco_common.tcl settings.tcl route.tcl route.mk constraints/rdn_flow.sdc constraints/rdn_func.sdc) $(REVB_FINISH))
 
 $(STAMPS)/revb_eco.done: $(STAMPS)/revb_eco.hash
 	rm -rf $(REVB_LAYOUT)/eco
 	RDN_ECO_START=$(RDN_ECO_START) RDN_ECO_NETLIST=$(REVB_RESULTS)/1_synth.odb \
 	  RDN_VIEWS=$(REVB_LAYOUT)/views RDN_ECO_OUT=$(REVB_LAYOUT)/eco \
 	  $(OPENROAD) $(ROOT)/flow/eco_revb.tcl 2>&1 | tee $(REVB_LAYOUT)/eco.log
-	$(if $(REVB_ANTENNA),RDN_ECO_OUT=$(REVB_LAYOUT)/eco $(OPENROAD) $(REVB_ANTENNA) 2>&1 | tee $(REVB_LAYOUT)/eco_antenna_hop.log)
+	$(foreach script,$(REVB_FINISH),signoff run $(SIGNOFF_CONFIG) -D layout=$(REVB_LAYOUT)/eco/final --only parasitics \
+	  --out $(REVB_LAYOUT)/eco_parasitics && RDN_SPEF_DIR=$(REVB_LAYOUT)/eco_parasitics/parasitics \
+	  RDN_ECO_START=$(RDN_ECO_START) RDN_VIEWS=$(REVB_LAYOUT)/views RDN_ECO_OUT=$(REVB_LAYOUT)/eco \
+	  $(OPENROAD) $(script) 2>&1 | tee $(REVB_LAYOUT)/$(basename $(notdir $(script))).log &&) true
 	RDN_ECO_OUT=$(REVB_LAYOUT)/eco $(OPENROAD) $(ROOT)/flow/eco_antenna.tcl 2>&1 | tee $(REVB_LAYOUT)/eco_antenna.log
 	cp $(REVB_LAYOUT)/eco/final.odb $(REVB_LAYOUT)/final.odb
 	cp $(REVB_LAYOUT)/eco/final.v $(REVB_LAYOUT)/final.v

@@ -34,19 +34,19 @@ rdn_compact,wire_length_um,2.17216e+06
 rdn_compact_revb,bench_cycles,72522
 rdn_compact_revb,bench_latency_extra_clocks,39
 rdn_compact_revb,bench_throughput_pct,100
-rdn_compact_revb,cell_area_um2,457346
+rdn_compact_revb,cell_area_um2,456196
 rdn_compact_revb,core_area_um2,4.93658e+06
 rdn_compact_revb,die_area_um2,4.99156e+06
-rdn_compact_revb,excepted_endpoints,1732
+rdn_compact_revb,excepted_endpoints,1750
 rdn_compact_revb,exceptions,8
-rdn_compact_revb,hold_slack_ns,0.17016
+rdn_compact_revb,hold_slack_ns,0.169292
 rdn_compact_revb,max_delays_ns,52.12
 rdn_compact_revb,period_ns,12.12
-rdn_compact_revb,power_mw,79.6176
-rdn_compact_revb,setup_slack_ns,0.244692
+rdn_compact_revb,power_mw,79.5509
+rdn_compact_revb,setup_slack_ns,0.194397
 rdn_compact_revb,synth_cells,40511
-rdn_compact_revb,timed_endpoints,29553
-rdn_compact_revb,wire_length_um,2.17797e+06
+rdn_compact_revb,timed_endpoints,29562
+rdn_compact_revb,wire_length_um,2.17417e+06
 rdn_revb,bench_cycles,72522
 rdn_revb,bench_latency_extra_clocks,39
 rdn_revb,bench_throughput_pct,100

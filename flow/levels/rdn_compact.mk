@@ -41,7 +41,8 @@ export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 # release 1.0's slew and hold rounds (flow/eco_finish.tcl)
 export RDN_ECO_FINISH_TCL = $(ROOT)/flow/eco_finish.tcl
 
-# Revision B: the ECO's antenna violations at gates outside the channels
-# get a layer hop before its antenna session (flow/eco_antenna_hop.tcl)
-export RDN_REVB_ANTENNA_TCL = $(ROOT)/flow/eco_antenna_hop.tcl
+# Revision B: repeaters on the ECO's slow nets (flow/eco_revb_repeat.tcl),
+# then a layer hop for antenna violations at gates outside the channels
+# (flow/eco_antenna_hop.tcl), before the ECO's antenna session
+export RDN_REVB_FINISH_TCL = $(ROOT)/flow/eco_revb_repeat.tcl $(ROOT)/flow/eco_antenna_hop.tcl
 export RDN_ECO_START = $(ROOT)/build/rdn_compact/final.odb
