@@ -89,6 +89,41 @@ jumper rounds before the diodes did not clear it either. A fix (a layer hop
 or a route of the net that reaches the gate from above) is open. The
 ``signoff run`` that followed read no layout and counts for nothing.
 
+Revision B of r44's derivative again, with the layer hop (r44b). The same
+ECO on the same databases, then ``flow/eco_antenna_hop.tcl`` (commit
+2785e89): it lifted the 19 guides of ``_0369_`` that reached ``place13855``
+on met1 and met2 to met3 and met4 and routed the net again, which cleared
+that pin; the antenna session then put one diode beside the tap
+``eco_net18411_tap`` in a channel (third round) and ended clean. The GDS
+was streamed in the checkout of run r44, and ``signoff run
+signoff/rdn_compact_revb.toml --record`` gave ``SIGNOFF FAIL
+rdn_compact_revb (not signed off): 29 passed; failed: electrical``. Frozen,
+goals (45 cells added, 0 moved), equiv, antenna, DRC, LVS and all 36 items
+of slack passed: setup +0.194 ns at ss, hold +0.169 ns at ff, 1,750
+excepted endpoints. Electrical failed on one pin,
+``u_unpack/eco_330_receive/A`` at 0.580 ns at ss (limit 0.5): the end of the
+unpacker's tap chain, about 1,470 um from the west column channel to the
+ECO region. The channel check counted 46 added cells (the diode included),
+0 moved, 27 removed, none outside the channels. Those figures are
+revision B's rows in runs/signoff.csv. Commit 64a29e7 adds
+``flow/eco_revb_repeat.tcl``, which puts that pin behind a ``buf_16``
+halfway along the chain (eco/README.rst, finishing scripts).
+
+Trial of commit 64a29e7's revision B finishing scripts on the same ECO
+result (the flow's commands run by hand in a trial folder): sign-off's
+parasitics put ``u_unpack/eco_330_drive_net`` at 0.582 ns at ss, the next
+revision B net at 0.366 ns; ``flow/eco_revb_repeat.tcl`` put its load
+behind ``eco_repeat_022171`` (``buf_16``) at (741.2, 448.8) um, legalized to
+(736.5, 443.4) in the west column channel, and routed both halves; the
+layer hop and the antenna session then ran as in r44b (19 guides lifted, one
+diode in the third round). The channel check counted 46 added cells (45
+then without the diode), 0 moved, 27 removed, none outside the channels.
+Sign-off of that trial read the database before the antenna session had
+written its result (the copy started too early), so it counts only for
+what the antenna session does not change: electrical passed 19 of 19
+items, slack 36 of 36 and frozen 7 of 7, and antenna failed on the tap net
+that the session then fixed. It was stopped during DRC.
+
 Post-route ECO of the derivative
 --------------------------------
 
