@@ -116,10 +116,11 @@ revision B net at 0.366 ns; ``flow/eco_revb_repeat.tcl`` put its load
 behind ``eco_repeat_022171`` (``buf_16``) at (741.2, 448.8) um, legalized to
 (736.5, 443.4) in the west column channel, and routed both halves; the
 layer hop and the antenna session then ran as in r44b (19 guides lifted, one
-diode in the third round). The channel check counted 46 added cells (45
-then without the diode), 0 moved, 27 removed, none outside the channels.
-Sign-off of that trial read the database before the antenna session had
-written its result (the copy started too early), so it counts only for
+diode in the third round). The channel check and sign-off of that trial
+read the database before the antenna session had written its result (the
+copy started too early): 46 added cells there (the ECO's 45 and the
+repeater; the session's diode makes 47), 0 moved, 27 removed, none outside
+the channels. Sign-off therefore counts only for
 what the antenna session does not change: electrical passed 19 of 19
 items, slack 36 of 36 and frozen 7 of 7, and antenna failed on the tap net
 that the session then fixed. It was stopped during DRC.
