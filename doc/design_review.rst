@@ -159,7 +159,7 @@ project scripts.
      - ``scripts/track_use.tcl`` on run r18 (band peak 737 of 2,159 at
        global route) and on the derivative's global route (runs r20 to
        r40; run r32: peak 610 of 974, run r40: 611, no overflow; clean
-       run r44: 607 of 974, no overflow)
+       runs r44 and r45, the same global route: 607 of 974, no overflow)
    * - C2
      - The pixel input path (``s_axis_tvalid`` to the unpacker's gate
        enable, +0.412 ns at ss in release 1.0 over about 1.3 mm) has no
@@ -175,7 +175,8 @@ project scripts.
        corner, 0 spread); the path's slack at global route of the
        derivative (run r32: +0.221 ns at ss; run r40, after the repairs at
        global route: +0.276 ns; a trial of run r44's tree at global route:
-       +1.015 ns)
+       +1.015 ns); sign-off of run r45: worst setup at ss +0.349 ns, on a
+       path from the unpacker to the detail path, not on the pixel input
    * - C3
      - The floorplan settings are hashed into ``rdn``'s stages, so a
        per-level edit reruns release 1.0 and can change its databases.
@@ -186,4 +187,6 @@ project scripts.
      - run r19, a clean rebuild of ``rdn``, and run r44, a clean
        ``make signoff`` of all four levels side by side: ``routed.odb``,
        ``final.odb`` and revision B's ``final.odb`` against the checksums of
-       runs r16 to r18 (equal in both)
+       runs r16 to r18 (equal in both), and run r45, the release run of
+       1.1, which added the derivative's revision B finishing scripts as a
+       level setting (equal again)

@@ -458,8 +458,18 @@ sign-off's extraction, and the own clock check (on its own extraction, as
 ``make targets`` runs it) passed at ss, tt and ff: the reset synchronizer at
 -216 ps and the register file's ``axil_edge`` at -285 ps of the register
 mean at ss (bound 300). Those two root registers now lean early, 15 ps
-inside the bound, because the far loads no longer weigh on their nets. The
-next clean run shows the change on the whole flow.
+inside the bound, because the far loads no longer weigh on their nets.
+
+Run r45 (runs/r45_clean_checkout_four_levels.rst), the clean-checkout
+``make signoff`` of commit 64a29e7 and release run of 1.1, built the
+databases of run r44 up to its last slew round and of that trial after
+both finishing passes (the same md5 checksums), and signed the derivative
+off: setup +0.349 ns at ss (the capture register of run r44's worst path
+no longer sits behind an extra root buffer), hold +0.144 ns at ff, no slew
+miss, the own clock check passed at every corner with the figures of the
+trial, and the macro clock pins at -158 to +216 ps of the register mean at
+ss. Mean insertion 3.515, 1.946 and 1.288 ns at ss, tt and ff: the aim of
+3.5 ns at ss is missed by 15 ps.
 
 Global route
 ------------

@@ -114,7 +114,8 @@ supply straps on met5          67 ``VDD``, 68 ``VSS``      49 ``VDD``, 49 ``VSS`
 =============================  ==========================  ==========================
 
 Pin coordinates are pin centres from the placed databases (run r18 for
-``rdn``, run r32 for the derivative). The west and east pins keep their
+``rdn``, run r32 for the derivative), and the hand-off LEFs of run r45 give
+the same figures (runs/handoff_r45.rst). The west and east pins keep their
 order and their 2.72 um pitch, centred on the middle of the derivative's
 band. The met5 straps keep their 1.6 um width and 27.2 um pitch.
 
@@ -124,29 +125,32 @@ insertion is shorter. On the final layouts and sign-off's extraction, the
 mean clock arrival at the registers after the ``clk`` pin is:
 
 ======  ===============  ===============  ===============  ===============
-corner  ``rdn`` (r19)    compact, r41     compact, r43     compact, r44
+corner  ``rdn`` (r19)    compact, r43     compact, r44     compact, r45
 ======  ===============  ===============  ===============  ===============
-ss      5.74 ns          3.14 ns          3.48 ns          3.52 ns
-tt      3.17 ns          1.73 ns          1.92 ns          1.95 ns
-ff      2.10 ns          1.15 ns          1.27 ns          1.29 ns
+ss      5.74 ns          3.48 ns          3.52 ns          3.52 ns
+tt      3.17 ns          1.92 ns          1.95 ns          1.95 ns
+ff      2.10 ns          1.27 ns          1.29 ns          1.29 ns
 ======  ===============  ===============  ===============  ===============
 
-The chip brings ``clk`` early by these amounts; across corners they differ
-by 2.23 ns in run r44, against 3.64 ns for release 1.0. Run r43 added
-repeaters on the trunk's long wires, which cost 0.34 ns at ss; run r44
-(commit 07adaa5) balances the bank columns, and ``axil_clk`` arrives 3.41,
-1.87 and 1.23 ns after its pin there. In run r44 the macro clock pins
-arrive 3.29 to 3.66 ns after the ``clk`` pin at ss. No derivative run is
-signed off yet (run r44 failed only ``record``, a figure that the trunk
-moved), so these figures may still move with the post-route ECO's last
-change.
+Run r45 (commit 64a29e7) is the derivative's signed-off layout, the
+release run of 1.1: 3.515, 1.946 and 1.288 ns. The chip brings ``clk``
+early by these amounts; across corners they differ by 2.23 ns, against
+3.64 ns for release 1.0. ``axil_clk`` arrives 3.41, 1.87 and 1.23 ns after
+its pin, and the macro clock pins arrive 3.29 to 3.66 ns after the ``clk``
+pin at ss (1.83 to 2.06 at tt, 1.24 to 1.40 at ff, on the platform's
+extraction). Revision B of the derivative adds no clock cell: 3.516 ns at
+ss. Run r41's tree (3.14 ns at ss) left 104 pins over the slew limit; run
+r43 added repeaters on the trunk's long wires (0.34 ns at ss), and run r44
+balanced the bank columns.
 
 Hand-off
 --------
 
 ``make handoff`` writes the views of revision A into
 ``build/rdn/views/handoff`` and those of revision B into
-``build/revb/views/handoff``, from the routed database and from sign-off's
+``build/revb/views/handoff``, and the derivative's into
+``build/rdn_compact/views/handoff`` and ``build/rdn_compact_revb/views/handoff``
+(run r45: runs/handoff_r45.rst), from the routed database and from sign-off's
 own extraction and reports. Each folder holds the GDS and routed database,
 the netlist with and without supply pins, an abstract LEF, a SPEF for each
 corner (sign-off's extraction), a Liberty timing model for each corner, each

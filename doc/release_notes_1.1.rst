@@ -10,26 +10,31 @@ less than 6.84 mm2), with revision B applied by the same ECO as
 Status
 ------
 
-Release 1.1 is **not released**. Release 1.0's levels are signed off and
-rebuild byte for byte (runs r19 and r44). Run r44, one ``make signoff`` of
-all four levels on a fresh clone of commit 07adaa5, passed ``rdn`` and
-``rdn_revb`` again and built the derivative to GDS with no global-route
-overflow, no DRC violation and no slew miss: setup +0.207 ns at ss and hold
-+0.170 ns at ff on sign-off's extraction, in 4,991,561 um2 of die. Its
-sign-off failed on ``record`` alone (a figure that the new clock trunk
-moved, since recorded), and its own clock check failed at ss on the reset
-synchronizer (+441 ps, bound 300), whose cause commit 0b6c0f2 removes. The
-run stopped when the disk filled up, during the derivative's revision B
-layout.
+All four levels of release 1.1 are signed off by one ``make signoff`` on a
+fresh clone of commit 64a29e7 with ``build/`` on an empty folder (run r45,
+runs/r45_clean_checkout_four_levels.rst, 3 h 19 min with the two outlines
+side by side), and every own check of each level passed. Release 1.0's
+databases came out byte for byte as in runs r16 to r19 and r44.
 
-======================  ====================================  =========================================
-level                   verdict                               run
-======================  ====================================  =========================================
-``rdn``                 SIGNOFF PASS, 30 passed               r18, rebuilt identically by r19 and r44
-``rdn_revb``            SIGNOFF PASS, 31 passed               r18, rebuilt identically by r19 and r44
-``rdn_compact``         SIGNOFF FAIL, 29 passed (``record``)  r44; with ``--record``: SIGNOFF PASS
-``rdn_compact_revb``    not reached                           r44 stopped in its layout; rerun: antenna
-======================  ====================================  =========================================
+======================  =======================  ========================================
+level                   verdict                  figures (run r45)
+======================  =======================  ========================================
+``rdn``                 SIGNOFF PASS, 30 passed  as run r18: setup +0.412 ns, hold +0.131 ns
+``rdn_revb``            SIGNOFF PASS, 31 passed  as run r18: 43 cells added, 0 moved
+``rdn_compact``         SIGNOFF PASS, 30 passed  4,991,561 um2, 67.5%; setup +0.349 ns,
+                                                 hold +0.144 ns
+``rdn_compact_revb``    SIGNOFF PASS, 31 passed  46 cells added (47 with the antenna
+                                                 diode), 0 moved; setup +0.338 ns,
+                                                 hold +0.144 ns
+======================  =======================  ========================================
+
+Release 1.1 is commit 64a29e7, with the records of its runs in later
+commits. ``make handoff`` in run r45's checkout wrote the views of all four
+levels (runs/handoff_r45.rst). ``signoff run --release`` on run r45's
+databases (runs/release_r45.rst) passed every check but ``mutants`` at all
+four levels: the main testbench alone catches 24 of 30 mutants, under the
+bar of 26, as in release 1.0. The testbench is locked for this release, so
+that bar stays open.
 
 What changed
 ------------
@@ -63,10 +68,19 @@ What changed
 - The derivative's post-route ECO has a finishing round
   (``flow/eco_finish.tcl``, twice between the slew and hold rounds) that
   splits what is left over the slew limit, clock nets included; release
-  1.0's ECO leaves clock nets alone.
-- The derivative's mean clock insertion is 3.52 ns at ss, 1.95 at tt and
-  1.29 at ff in run r44 (run r43: 3.48, 1.92, 1.27; release 1.0: 5.74,
-  3.17, 2.10), with 10.2 mW of clock power against 18.9 (integration notes).
+  1.0's ECO leaves clock nets alone. On a clock net it buffers only the
+  group of slow loads farthest from the driver (commit 0b6c0f2), which
+  keeps the reset synchronizer within the own clock check's bound.
+- The derivative's revision B runs two finishing scripts between the ECO
+  and its antenna session (``RDN_REVB_FINISH_TCL``, eco/README.rst): a
+  ``buf_16`` halfway along a revision B net over 0.45 ns at ss on sign-off's
+  parasitics (the unpacker's 1,470 um tap chain, 0.590 ns), and a layer hop
+  that lifts the part of a rerouted net that reaches a gate in the band on
+  met1 and met2 to met3 and met4, where no revision B diode may stand
+  (``u_linebuf/u_xbar/_0369_``, met2 side area 708 against 400).
+- The derivative's mean clock insertion is 3.515 ns at ss, 1.946 at tt
+  and 1.288 at ff in run r45 (release 1.0: 5.74, 3.17, 2.10), with 10.2 mW
+  of clock power against 18.9 (integration notes).
 - The own checks take each level's settings: the outline against the
   level's core and area goal, and the outer channels against their setting.
 - CI places both outlines side by side and runs ``signoff run --early`` and
@@ -75,24 +89,9 @@ What changed
 Open items
 ----------
 
-- The derivative's own clock check failed at ss in run r44 (reset
-  synchronizer 441 ps after the register mean, bound 300). Commit 0b6c0f2
-  changes the ECO's finishing round so that it buffers only the far loads
-  of a clock net; on run r44's last slew database that passed the check at
-  every corner (worst -285 ps at ss) with no slew miss, but no whole run
-  has used it yet.
-- ``record``: runs/signoff.csv holds run r44's figures for ``rdn_compact``
-  (recorded with ``--record``) and run r43's for ``rdn_compact_revb``; the
-  next clean run must stay within 2% of them.
-- ``rdn_compact_revb``: on run r44's databases the revision B ECO's antenna
-  session stopped with one violation left on ``u_linebuf/u_xbar/_0369_``:
-  the gate is a revision A buffer in the band, and revision B's diodes
-  must stand in the channels, about 220 um away. Revision B has no layout
-  on the current derivative yet (run r43's database needed one diode).
-- The clean-checkout ``make signoff`` of all four levels (the release run)
-  has not passed: run r44 stopped on a full disk. Hand-off views and release
-  runs of the derivative follow it.
-- The derivative's mean insertion at ss, 3.52 ns in run r44, is 0.02 ns over
-  the aim of 3.5 ns.
-- Release 1.0's open items stand: the release bar for mutants (24 of 30
-  with the main testbench alone, bar 26), mutant 11, and metal fill.
+- The derivative's mean insertion at ss, 3.515 ns in run r45, is 15 ps over
+  the aim of 3.5 ns; the column chains and the two buffers per macro clock
+  pin add the stages (run r41's tree reached 3.14 ns with 104 slew misses).
+- ``signoff run --release`` fails ``mutants`` at every level (24 of 30
+  with the main testbench alone, bar 26; runs/release_r45.rst).
+- Release 1.0's open items stand: mutant 11, and metal fill.

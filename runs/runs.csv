@@ -45,3 +45,7 @@ r42,84abf27,ECO setup rounds (rdn_compact),0.115,0,,0,0,,r42_compact_trunk_repea
 r43,dd7a287,final (rdn_compact),0.245,0,0.170,0,0,457147,r43_compact_trunk_without_rules.rst
 r44,07adaa5,final (rdn; clean checkout of four levels),0.412,0,0.131,0,0,484331,r44_clean_checkout_four_levels.rst
 r44,07adaa5,final (rdn_compact; clean checkout of four levels),0.207,0,0.170,0,0,455961,r44_clean_checkout_four_levels.rst
+r45,64a29e7,final (rdn; clean checkout of four levels),0.412,0,0.131,0,0,484331,r45_clean_checkout_four_levels.rst
+r45,64a29e7,final (rdn_revb; clean checkout of four levels),0.402,0,0.131,0,0,484531,r45_clean_checkout_four_levels.rst
+r45,64a29e7,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0,455914,r45_clean_checkout_four_levels.rst
+r45,64a29e7,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r45_clean_checkout_four_levels.rst
