@@ -99,8 +99,42 @@ Worst paths
 -----------
 
 Setup at ss and hold at ff in the functional mode, cut by
-``scripts/path_excerpt.py`` from sign-off's reports. ``rdn``'s are run
-r18's, shown in runs/r44_clean_checkout_four_levels.rst.
+``scripts/path_excerpt.py`` from this run's sign-off reports.
+
+``rdn`` (as run r18)::
+
+  Startpoint: s_axis_tvalid (input port clocked by clk)
+  Endpoint: u_unpack_gate/u_cell
+            (rising clock gating-check end-point clocked by clk)
+  Path Group: clk
+  ...
+       1    3.4584    0.1910    0.2338   13.1116 v u_unpack/_797_/Y (sky130_fd_sc_hd__nand4_1)
+       1   31.5109    0.1427    0.6379   13.7495 v _259_/X (sky130_fd_sc_hd__or2_4)
+       1   42.1327    0.0862    0.3086   14.0581 v u_unpack_gate/wire26140/X (sky130_fd_sc_hd__buf_6)
+       1   50.6949    0.0836    0.2866   14.3447 v u_unpack_gate/wire26139/X (sky130_fd_sc_hd__buf_8)
+                      0.0882    0.0160   14.3607 v u_unpack_gate/u_cell/GATE (sky130_fd_sc_hd__sdlclkp_4)
+                                         14.3607   data arrival time
+                               -0.3600   15.2077   clock uncertainty
+                                0.0000   15.2077   clock reconvergence pessimism
+                               -0.4353   14.7724   library setup time
+                                         14.7724   data required time
+                                          0.4117   slack (MET)
+
+  Startpoint: u_linebuf/bank_macro[4].u_bank/read_data[9]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: u_regs/alpha[25]$_SDFF_PP0_
+            (rising edge-triggered flip-flop clocked by clk)
+  ...
+       6   28.8638    0.0477    0.0900    1.9800 ^ u_linebuf/bank_macro[4].u_bank/leaf_3422265/X (sky130_fd_sc_hd__clkbu
+                      0.0477    0.0010    1.9811 ^ u_linebuf/bank_macro[4].u_bank/read_data[9]$_DFFE_PP_/CLK (sky130_fd_
+       2   17.8306    0.1327    0.2768    2.2578 ^ u_linebuf/bank_macro[4].u_bank/read_data[9]$_DFFE_PP_/Q (sky130_fd_sc
+                      0.1327    0.0009    2.2588 ^ u_regs/alpha[25]$_SDFF_PP0_/SCD (sky130_fd_sc_hd__sdfxtp_1)
+                                          2.2588   data arrival time
+                                0.0500    2.2593   clock uncertainty
+                               -0.0578    2.2015   clock reconvergence pessimism
+                               -0.0736    2.1279   library hold time
+                                          2.1279   data required time
+                                          0.1309   slack (MET)
 
 ``rdn_compact``::
 
@@ -205,5 +239,9 @@ tt      3.17 ns          1.95 ns (1.946)      1.831 to 2.055 ns
 ff      2.10 ns          1.29 ns (1.288)      1.240 to 1.401 ns
 ======  ===============  ===================  ============================
 
-The aim of 3.5 ns at ss is missed by 15 ps. Clock power is 10.17 mW
-against release 1.0's 18.9 mW.
+The aim of 3.5 ns at ss is missed by 15 ps. Across corners the mean
+arrival spreads over 2.23 ns (3.64 ns in release 1.0). Clock power is
+10.17 mW against release 1.0's 18.9 mW. Cells of the clock buffer,
+inverter and gate kinds in the final databases: 973 in the derivative
+(540 of its trunk, 156 in balancing chains, 17 clock gates) against 2,187
+in release 1.0 (1,063 in balancing chains, 17 clock gates).
