@@ -7,19 +7,18 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 
 # Level
-# rdn is release 1.0's outline. A derivative outline has a settings file in
-# flow/levels/ of plain "export NAME = value" lines, which reach the flow's
-# Tcl through the environment and the ORFS stages through its command line.
-# rdn has none, so its stages and their hashes are those of release 1.0.
+# rdn is release 1.0's outline and rdn_compact the derivative's. Each level
+# has a settings file in flow/levels/ of plain "export NAME = value" lines,
+# which reach the flow's Tcl through the environment and the ORFS stages
+# through its command line. From release 1.2 on, rdn's settings name its
+# clock trunk; release 1.0 had none, and is rebuilt from its own commit.
 LEVEL ?= rdn
 LEVELS := rdn rdn_compact
 LEVEL_SETTINGS := $(wildcard $(ROOT)/flow/levels/$(LEVEL).mk)
-ifneq ($(LEVEL),rdn)
 ifeq ($(LEVEL_SETTINGS),)
 $(error no settings file flow/levels/$(LEVEL).mk for level $(LEVEL))
 endif
 include $(LEVEL_SETTINGS)
-endif
 LEVEL_NAMES := $(if $(LEVEL_SETTINGS),$(shell sed -n 's/^export \([A-Z0-9_]*\) *=.*/\1/p' $(LEVEL_SETTINGS)))
 LEVEL_ARGS = $(foreach name,$(LEVEL_NAMES),$(name)="$($(name))")
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml

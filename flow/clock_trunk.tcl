@@ -8,6 +8,16 @@ proc trunk_setting {name default} {
   return $default
 }
 
+# Values that depend on the outline have no default: each level's settings
+# give them (release 1.1's values in the derivative's).
+proc trunk_required {name} {
+  set value [trunk_setting $name {}]
+  if {$value eq ""} {
+    error "clock trunk: RDN_TRUNK_$name is not set in the level's settings"
+  }
+  return $value
+}
+
 set ::trunk_cell [trunk_setting CELL sky130_fd_sc_hd__clkbuf_16]
 set ::trunk_delay_cell [trunk_setting DELAY_CELL sky130_fd_sc_hd__clkbuf_4]
 set ::trunk_margin [trunk_setting MARGIN 0.0]
@@ -16,12 +26,13 @@ set rebuilt_gates [trunk_setting REBUILD all]
 set ::leaf_size [trunk_setting LEAF_SIZE 16]
 set ::leaf_box [trunk_setting LEAF_BOX 100.0]
 set ::tap_size [trunk_setting TAP_SIZE 12]
-set ::tap_box [trunk_setting TAP_BOX 500.0]
+set ::tap_box [trunk_required TAP_BOX]
 set ::branch_size [trunk_setting BRANCH_SIZE 6]
-set ::branch_box [trunk_setting BRANCH_BOX 1200.0]
-set ::pin_reach [trunk_setting PIN_REACH 800.0]
-set ::column_reach [trunk_setting COLUMN_REACH 750.0]
-set ::trunk_reach [trunk_setting REACH 500.0]
+set ::branch_box [trunk_required BRANCH_BOX]
+set ::pin_reach [trunk_required PIN_REACH]
+set ::column_reach [trunk_required COLUMN_REACH]
+set ::trunk_reach [trunk_required REACH]
+set ::tap_balance [trunk_required TAP_BALANCE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -438,14 +449,14 @@ detailed_placement
 # 1.8 mm away on one wire each, which the placement estimate let pass and
 # sign-off's extraction gave up to 1.0 ns of slew at ss (run r41; limit
 # 0.5 ns). A net that a trunk buffer or a clock gate drives gets repeaters
-# of the trunk cell for its loads beyond RDN_TRUNK_REACH_UM, one every
-# RDN_TRUNK_REACH_UM on the straight line from their centre to the driver,
+# of the trunk cell for its loads beyond RDN_TRUNK_REACH, one every
+# RDN_TRUNK_REACH on the straight line from their centre to the driver,
 # inside the band, where both ends lie. The wire from a bank gate's buffer
 # to the buffer beside its macro pin runs through the macro channel, where a
 # repeater would stand among the write buses; it gets one only beyond
-# RDN_TRUNK_PIN_REACH_UM (800 um, more than the farthest pin's 780 um). The
+# RDN_TRUNK_PIN_REACH (800 um, more than the farthest pin's 780 um). The
 # slew at each pin buffer's input on the placement estimate is reported. A
-# column's wire to its bank gates gets one every RDN_TRUNK_COLUMN_REACH_UM
+# column's wire to its bank gates gets one every RDN_TRUNK_COLUMN_REACH
 # (750 um): at 500 um each repeater cost 0.45 ns at ss, and the outer
 # columns, 1,470 um from the line-buffer gate, came 0.9 ns after the middle
 # one (trial of this run's tree on run r43's placement).
@@ -631,6 +642,66 @@ dict for {key mean} $means {
   puts [format "clock trunk: column %d bank gates at %.3f ns" $key $mean]
 }
 puts "clock trunk: $column_stages delay stages ahead of the columns"
+
+# Taps of a unit against each other
+# A tap far from its unit's gate sits behind up to four repeaters, so on a
+# 918 um band the registers of one unit spread over 0.6 ns at ss, and the
+# scan and pixel registers at the east edge came 525 ps after the register
+# mean (trial of release 1.2's tree on release 1.0's placement; bound 300).
+# With RDN_TRUNK_TAP_BALANCE = 1 the mean arrival at each tap's loads is
+# brought to the latest tap of its unit by a chain ahead of the tap, in two
+# passes, the second with the delay per stage that the first measured.
+proc tap_arrivals {} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set means [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(trunk_unit[0-9]+)_tap_[0-9]+$} [$inst getName] -> unit]} continue
+    set times {}
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend times [trunk_arrival [sta::find_pin [$iterm getName]]]
+      }
+    }
+    dict set means $unit [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+if {$::tap_balance} {
+  set tap_delay 0.2
+  set tap_stages 0
+  set means [tap_arrivals]
+  foreach pass {1 2} share {0.8 1.0} {
+    set chained {}
+    dict for {unit taps} $means {
+      set latest [tcl::mathfunc::max {*}[dict values $taps]]
+      dict for {name mean} $taps {
+        set stages [expr {int(round($share * ($latest - $mean) / $tap_delay))}]
+        if {$latest - $mean < $::trunk_tolerance || $stages < 1} continue
+        set tap [$block findInst $name]
+        delay_chain [list [$tap findITerm A]] $stages [pin_xy [$tap findITerm A]] trunk_delay_${name}_$pass
+        lappend chained $unit $name $stages
+        incr tap_stages $stages
+      }
+    }
+    if {![llength $chained]} break
+    detailed_placement
+    set before $means
+    set means [tap_arrivals]
+    set measured {}
+    foreach {unit name stages} $chained {
+      lappend measured [expr {([dict get $means $unit $name] - [dict get $before $unit $name]) / $stages}]
+    }
+    set tap_delay [expr {max(0.05, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+  }
+  dict for {unit taps} $means {
+    set values [dict values $taps]
+    puts [format "clock trunk: %s taps at %.3f to %.3f ns" $unit \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  puts "clock trunk: $tap_stages delay stages ahead of the taps"
+}
 
 # The bank side of the line-buffer gate's net now starts at each column's
 # chain

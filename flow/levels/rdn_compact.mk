@@ -37,6 +37,18 @@ export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/grt_repair.tcl
 export POST_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
 export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 
+# Clock trunk: the values that depend on the outline, as release 1.1 built
+# them (floorplan note of the derivative). Taps within 500 um, branches
+# within 1,200 um, a repeater every 500 um on a trunk wire, every 750 um on
+# a column wire and beyond 800 um between a bank gate's buffer and its macro
+# pin's buffer; the taps of a unit are not balanced against each other.
+export RDN_TRUNK_TAP_BOX = 500.0
+export RDN_TRUNK_BRANCH_BOX = 1200.0
+export RDN_TRUNK_REACH = 500.0
+export RDN_TRUNK_COLUMN_REACH = 750.0
+export RDN_TRUNK_PIN_REACH = 800.0
+export RDN_TRUNK_TAP_BALANCE = 0
+
 # Post-route ECO: a last slew round on sign-off's parasitics between
 # release 1.0's slew and hold rounds (flow/eco_finish.tcl)
 export RDN_ECO_FINISH_TCL = $(ROOT)/flow/eco_finish.tcl
