@@ -385,19 +385,35 @@ check-floorplan: place
 early: place
 	$(MAKE) --no-print-directory ci-early
 
-# CI: each step counts once, and a failed step does not stop the others
-CI_STEPS := ci-model ci-xprop ci-signoff ci-revb ci-place ci-early ci-floorplan ci-scan \
-  ci-compact-early ci-compact-floorplan
-.PHONY: $(CI_STEPS)
+# CI: each step counts once, and a failed step does not stop the others.
+# The placement of rdn (one thread, about 15 minutes) and the checks on it
+# run in the foreground; the steps that need no placement run beside it,
+# their log shown at the end. The derivative gets its floorplan stage and
+# the floorplan check on it only, so that CI stays within 20 minutes; its
+# placement and early sign-off run in make signoff. A step without a result
+# line counts as failed.
+CI_SIDE_STEPS := ci-model ci-xprop ci-signoff ci-revb ci-compact-floorplan
+CI_PLACE_STEPS := ci-place ci-early ci-floorplan ci-scan
+CI_STEPS := $(CI_SIDE_STEPS) $(CI_PLACE_STEPS)
+.PHONY: $(CI_STEPS) ci-floorplan-stage
+
+define ci_steps
+for step in $(1); do \
+  echo "=== $$step"; start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+done
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(ROOT)/build; rm -f $(ROOT)/build/ci_side.log $(ROOT)/build/ci_place.log; \
+	{ $(call ci_steps,$(CI_SIDE_STEPS)); } > $(ROOT)/build/ci_side.log 2>&1 & side=$$!; \
+	{ $(call ci_steps,$(CI_PLACE_STEPS)); } 2>&1 | tee $(ROOT)/build/ci_place.log; \
+	wait $$side; \
+	echo "=== steps run beside the placement:"; cat $(ROOT)/build/ci_side.log; \
+	grep -hE '^=== [a-z-]+ (passed|FAILED) in' $(ROOT)/build/ci_place.log $(ROOT)/build/ci_side.log; \
+	passed=$$(cat $(ROOT)/build/ci_place.log $(ROOT)/build/ci_side.log | grep -cE '^=== [a-z-]+ passed in'); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -410,15 +426,7 @@ ci-signoff:
 
 ci-revb: revb-edges
 
-# Both outlines are placed side by side, the derivative's log kept in its
-# build folder.
-ci-place:
-	mkdir -p $(ROOT)/build/rdn_compact
-	$(MAKE) --no-print-directory LEVEL=rdn_compact place > $(ROOT)/build/rdn_compact/ci_place.log 2>&1 & \
-	compact=$$!; \
-	$(MAKE) --no-print-directory place; status=$$?; \
-	wait $$compact || { tail -n 40 $(ROOT)/build/rdn_compact/ci_place.log; echo "FAIL: rdn_compact placement"; exit 1; }; \
-	exit $$status
+ci-place: place
 
 ci-early:
 	test -f $(BUILD)/placed.odb
@@ -427,11 +435,14 @@ ci-early:
 ci-floorplan:
 	RDN_PLACED_ODB=$(BUILD)/placed.odb $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 
-ci-compact-early:
-	$(MAKE) --no-print-directory LEVEL=rdn_compact ci-early
+# The floorplan check on the floorplan database alone: the fences, the ECO
+# region's free space and the scan chains come with placement and are
+# reported as not judged
+ci-floorplan-stage: floorplan
+	RDN_CHECK_STAGE=floorplan RDN_PLACED_ODB=$(BUILD)/floorplan.odb $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 
 ci-compact-floorplan:
-	$(MAKE) --no-print-directory LEVEL=rdn_compact ci-floorplan
+	$(MAKE) --no-print-directory LEVEL=rdn_compact ci-floorplan-stage
 
 clean:
 	rm -rf $(BUILD)

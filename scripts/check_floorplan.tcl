@@ -1,7 +1,10 @@
 # Floorplan and scan check on the placed database and the flow settings.
 # RDN_PLACED_ODB names the placed database. Utilization is judged on the
 # floorplan database (RDN_FLOORPLAN_ODB, default floorplan.odb beside the
-# placed one), before placement adds buffers.
+# placed one), before placement adds buffers. With RDN_CHECK_STAGE =
+# floorplan, RDN_PLACED_ODB may name the floorplan database itself, and the
+# fences, the ECO region's free space and the scan chains, which the
+# placement stage makes, are reported as not judged.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set ::env(RDN_ROOT) $root
@@ -23,6 +26,12 @@ foreach file [list $placed $floorplan] {
 
 set passed 0
 set failed 0
+set at_floorplan [expr {[info exists ::env(RDN_CHECK_STAGE)] && $::env(RDN_CHECK_STAGE) eq "floorplan"}]
+if {[info exists ::env(RDN_CHECK_STAGE)] && !$at_floorplan} {
+  puts "FAIL: RDN_CHECK_STAGE is $::env(RDN_CHECK_STAGE), not floorplan"
+  puts "0 passed, 1 failed"
+  exit 1
+}
 proc result {name ok detail} {
   if {$ok} {
     incr ::passed
@@ -196,6 +205,9 @@ foreach inst [$block getInsts] {
 result keep-outs [expr {![llength $bad]}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "halo $::env(RDN_MACRO_HALO_UM) um on each macro"}]
 
+if {$at_floorplan} {
+  puts "NOT JUDGED: fences and ECO space (made by the placement stage)"
+} else {
 # Fences: read capture at each bank, and the ECO region with its free space
 set regions {}
 foreach region [$block getRegions] {
@@ -229,6 +241,7 @@ if {[dict exists $regions eco_decode]} {
       [expr {100 * $free}] $box_area [expr {100 * $::env(RDN_ECO_SPARE)}]]
 } else {
   result "ECO space" 0 "no eco_decode region"
+}
 }
 
 # Pins by edge: control, clock and register bus north, pixel input and scan
@@ -288,6 +301,9 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {![llength $plain] && $scan > 0}] \
   [expr {[llength $plain] ? "[llength $plain] plain flops: [join [lrange $plain 0 4] {; }]" : "$scan scan flops"}]
 
+if {$at_floorplan} {
+  puts "NOT JUDGED: scan chains (stitched by the placement stage)"
+} else {
 # Chains: scan_out[i] traced back through buffers and scan inputs must
 # reach scan_in[i], and every scan flop must lie on exactly one chain
 proc chain_driver {net} {
@@ -370,6 +386,7 @@ if {[dict size $on_chain] != $scan} {
 }
 result "scan chains" [expr {![llength $bad]}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "8 chains of [join $lengths {, }] flops"}]
+}
 
 # Routing layers: signals on met1 to met4 in the settings and in the database
 set layers {met1 met2 met3 met4}
