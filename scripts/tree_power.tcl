@@ -1,8 +1,9 @@
 # Power at the workload on a clock-tree or routed database, before sign-off
 # (an estimate for judging a tree before routing)
 #
-# Reads the database (RDN_ODB) at the typical corner with parasitics
-# estimated from placement, or from a SPEF (RDN_SPEF), the port loads of the
+# Reads the database (RDN_ODB) at the typical corner (or RDN_CORNER: slow,
+# typical or fast) with parasitics estimated from placement, or from a SPEF
+# (RDN_SPEF, such as sign-off's extraction at that corner), the port loads of the
 # functional SDC, and the per-pin activity of an earlier sign-off power run
 # of the same RTL (RDN_ACTIVITY, the activity script that sign-off wrote for
 # it). Pins of cells that the earlier layout did not have, such as a new
@@ -23,7 +24,17 @@ foreach name {RDN_ODB RDN_BUILD RDN_ACTIVITY RDN_REPORT} {
     fail "$name is not set"
   }
 }
-set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# The typical corner unless RDN_CORNER names another
+set corners {
+  slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+  typical sky130_fd_sc_hd__tt_025C_1v80.lib
+  fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+set corner [expr {[info exists ::env(RDN_CORNER)] ? $::env(RDN_CORNER) : "typical"}]
+if {![dict exists $corners $corner]} {
+  fail "RDN_CORNER is $corner, not one of [dict keys $corners]"
+}
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $corners $corner]
 set macro_lib $::env(RDN_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 set spef [expr {[info exists ::env(RDN_SPEF)] ? $::env(RDN_SPEF) : ""}]
 foreach file [concat $::env(RDN_ODB) $kit_lib $macro_lib $::env(RDN_ACTIVITY) $spef] {
@@ -76,7 +87,7 @@ foreach port [get_ports *] {
   }
 }
 set share [expr {100.0 * $annotated / max(1, $total)}]
-puts [format "tree power: %d of %d pins annotated (%.1f%%)" $annotated $total $share]
+puts [format "tree power: corner %s, %d of %d pins annotated (%.1f%%)" $corner $annotated $total $share]
 if {$share < 80.0} {
   fail [format "only %.1f%% of the pins annotated" $share]
 }
