@@ -103,7 +103,7 @@ $(STAMPS)/checks.hash: $(STAMPS)/place.hash FORCE
 	$(call hash_inputs,$< $(ROOT)/flow/checks.tcl $(MODE_SDC))
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,cts.mk cts.tcl pre_cts.tcl bank_gates.tcl balance.tcl place.tcl) $(call level_hooks,$(CTS_HOOKS)))
+	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,cts.mk cts.tcl pre_cts.tcl bank_gates.tcl balance.tcl clock_clone.tcl place.tcl) $(call level_hooks,$(CTS_HOOKS)))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl) $(call level_hooks,$(ROUTE_HOOKS)))

@@ -33,6 +33,8 @@ set ::pin_reach [trunk_required PIN_REACH]
 set ::column_reach [trunk_required COLUMN_REACH]
 set ::trunk_reach [trunk_required REACH]
 set ::tap_balance [trunk_required TAP_BALANCE]
+set ::repeat_groups [trunk_required REPEAT_GROUPS]
+set ::trunk_clone [trunk_required CLONE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -460,6 +462,14 @@ detailed_placement
 # (750 um): at 500 um each repeater cost 0.45 ns at ss, and the outer
 # columns, 1,470 um from the line-buffer gate, came 0.9 ns after the middle
 # one (trial of this run's tree on run r43's placement).
+# With RDN_TRUNK_REPEAT_GROUPS = 1, where the far loads that the chain's
+# last repeater drives still spread beyond the reach around it, each group
+# of them within a box of the reach gets a repeater at its centre. On the
+# 918 um band one last repeater drove six taps up to 1.3 mm away at 0.71 ns
+# of slew; after the tree, release 1.0's balancing cloned it, which made
+# three of the taps 0.36 ns faster than the tap balancing had measured, and
+# the post-route ECO's finishing round split the net again before one tap,
+# which made the line buffer's registers at bank 1 0.5 ns late (run r47).
 proc long_trunk_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -512,6 +522,39 @@ foreach net [long_trunk_nets] {
     set repeater_net [[lindex $loads 0] getNet]
     $repeater_net setSigType CLOCK
     set loads [list [[[$repeater_net getFirstOutput] getInst] findITerm A]]
+  }
+  if {!$::repeat_groups} continue
+  # The last repeater of the chain drives every far load. Where those spread
+  # beyond the reach around it, each group of them within a box of the
+  # reach gets a repeater of its own at its centre, chained to the last
+  # repeater where the centre is still beyond the reach.
+  set driver [[[lindex $far 0] getNet] getFirstOutput]
+  lassign [pin_xy $driver] driver_x driver_y
+  set spread {}
+  foreach iterm $far {
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend spread [list $iterm $x $y]
+    }
+  }
+  foreach cluster [clusters $spread [llength $spread] $reach] {
+    lassign [center $cluster] x y
+    set loads [lmap item $cluster {lindex $item 0}]
+    set first 1
+    while {$first || [set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $reach} {
+      if {!$first} {
+        set x [expr {$x + ($driver_x - $x) * $reach / $distance}]
+        set y [expr {$y + ($driver_y - $y) * $reach / $distance}]
+      }
+      set first 0
+      set name trunk_repeater_[incr repeaters]
+      insert_buffer -buffer_cell $::trunk_cell -net [[[lindex $loads 0] getNet] getName] \
+        -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      set repeater_net [[lindex $loads 0] getNet]
+      $repeater_net setSigType CLOCK
+      set loads [list [[[$repeater_net getFirstOutput] getInst] findITerm A]]
+    }
   }
 }
 puts "clock trunk: $repeaters repeaters on $repeated_nets nets with loads beyond $::trunk_reach um ($::column_reach um on a column, $::pin_reach um from a bank gate's buffer)"
@@ -613,6 +656,22 @@ proc column_arrivals {columns} {
 
 set ::clock_tree_built 1
 source $::env(RDN_FLOW_SDC)
+
+# Drivers cloned before anything is balanced
+# Release 1.0's balancing clones a clock driver whose wire loads it past
+# 0.45 ns of slew at ss (flow/clock_clone.tcl). After the column and tap
+# chains, that moved the cloned loads up to 0.36 ns earlier than the chains
+# had measured (run r47). With RDN_TRUNK_CLONE = 1 the trunk clones first,
+# and the chains measure the tree as it stays.
+if {$::trunk_clone} {
+  if {[info commands pin_location] eq ""} {
+    proc pin_location {iterm} {
+      return [pin_xy $iterm]
+    }
+  }
+  source $::env(RDN_ROOT)/flow/clock_clone.tcl
+  puts "clock trunk: [clone_drivers] drivers cloned before the columns and taps are balanced"
+}
 set column_delay 0.2
 set column_stages 0
 set means [column_arrivals $columns]

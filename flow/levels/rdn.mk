@@ -8,13 +8,18 @@ export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 
 # Clock trunk: the values that depend on the outline, for the 918 um band.
 # The taps of each unit are balanced against each other, since the band's
-# far taps sit behind up to four repeaters (floorplan note).
+# far taps sit behind up to four repeaters; far loads that spread beyond
+# the reach around a chain's last repeater get a repeater for each group;
+# and long trunk nets are cloned before any chain is measured (floorplan
+# note, clock trunk of release 1.2).
 export RDN_TRUNK_TAP_BOX = 500.0
 export RDN_TRUNK_BRANCH_BOX = 1200.0
 export RDN_TRUNK_REACH = 500.0
 export RDN_TRUNK_COLUMN_REACH = 750.0
 export RDN_TRUNK_PIN_REACH = 800.0
 export RDN_TRUNK_TAP_BALANCE = 1
+export RDN_TRUNK_REPEAT_GROUPS = 1
+export RDN_TRUNK_CLONE = 1
 
 # Post-route ECO: the derivative's last slew round on sign-off's parasitics
 # between release 1.0's slew and hold rounds (flow/eco_finish.tcl), for the

@@ -41,13 +41,17 @@ export RDN_TRUNK_KEEP = u_unpack_gate/u_cell
 # them (floorplan note of the derivative). Taps within 500 um, branches
 # within 1,200 um, a repeater every 500 um on a trunk wire, every 750 um on
 # a column wire and beyond 800 um between a bank gate's buffer and its macro
-# pin's buffer; the taps of a unit are not balanced against each other.
+# pin's buffer; the taps of a unit are not balanced against each other, far
+# loads share the chain's last repeater, and no driver is cloned before the
+# balancing.
 export RDN_TRUNK_TAP_BOX = 500.0
 export RDN_TRUNK_BRANCH_BOX = 1200.0
 export RDN_TRUNK_REACH = 500.0
 export RDN_TRUNK_COLUMN_REACH = 750.0
 export RDN_TRUNK_PIN_REACH = 800.0
 export RDN_TRUNK_TAP_BALANCE = 0
+export RDN_TRUNK_REPEAT_GROUPS = 0
+export RDN_TRUNK_CLONE = 0
 
 # Post-route ECO: a last slew round on sign-off's parasitics between
 # release 1.0's slew and hold rounds (flow/eco_finish.tcl)
