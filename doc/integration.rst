@@ -143,6 +143,40 @@ ss. Run r41's tree (3.14 ns at ss) left 104 pins over the slew limit; run
 r43 added repeaters on the trunk's long wires (0.34 ns at ss), and run r44
 balanced the bank columns.
 
+Release 1.2: clock insertion of ``rdn``
+---------------------------------------
+
+From release 1.2 on, ``rdn`` keeps its outline, pins, placement and port
+budgets, but its clock is a trunk like the derivative's (floorplan note,
+clock trunk of release 1.2), and the clock insertion is shorter. This is an
+interface change. The port budgets count from the mean arrival at the
+registers, so every block check still holds, but a chip whose clock tree
+was balanced to release 1.0's insertion sees ``m_axis_tdata``, the other
+outputs and the AXI4-Lite outputs change earlier, by the difference below,
+and can miss hold at the next block (demosaic). The chip's clock balancing
+must take the new insertion, and the hand-off Liberty views carry it per
+corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
+
+Mean clock arrival at the registers after the ``clk`` pin, on the final
+layouts and sign-off's extraction:
+
+======  ====================  ====================  ==========
+corner  release 1.0 (r45)     release 1.2 tree of   change
+                              run r47
+======  ====================  ====================  ==========
+ss      5.738 ns              3.909 ns              -1.829 ns
+tt      3.174 ns              2.159 ns              -1.015 ns
+ff      2.101 ns              1.419 ns              -0.682 ns
+======  ====================  ====================  ==========
+
+Run r47's tree is release 1.2's first; it missed the own clock check at ss
+by 6 ps, and the tree that release 1.2 takes (run r48, trial 46d of
+runs/r46_rdn_trunk_trials.rst) comes about 0.5 ns later at ss at the tree
+stage. The figures of the released tree replace these in the release notes
+of 1.2 and here; until then release 1.2 is not released and the chip
+integrates release 1.0 or 1.1. Across corners the insertion of run r47's
+tree differs by 2.49 ns, against 3.64 ns for release 1.0.
+
 Hand-off
 --------
 

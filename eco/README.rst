@@ -185,10 +185,12 @@ net is routed again. Every detailed route of the ECO runs through
 ``eco_detailed_route``, which destroys the wires of the nets that a
 ``DRT-1231`` names and routes again, twice at most.
 
-Finishing scripts (the derivative only). A level may name scripts
-(``RDN_REVB_FINISH_TCL``) that run in turn on the ECO's results before its
-antenna session; the derivative names two. Release 1.0's levels name none,
-so their stage hashes are unchanged.
+Finishing scripts. A level may name scripts (``RDN_REVB_FINISH_TCL``) that
+run in turn on the ECO's results before its antenna session. The
+derivative names two, and from release 1.2 on ``rdn`` names the same two
+(``flow/levels/rdn.mk``); release 1.0 named none. Each does nothing where it
+finds nothing to mend: on run r47's ``rdn`` the repeater script found no
+net over its bound and the layer hop no violation.
 
 - ``flow/eco_revb_repeat.tcl``, repeaters. On the derivative the unpacker
   stands by the west pins, so the tap chain of ``u_unpack/_330_`` runs about
