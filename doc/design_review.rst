@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added the
-cases S1 to S5, S6 came up in the search for a mutant's test, and C1 to C3
-cover the compact derivative (see the floorplan note of the derivative). Each row
+cases S1 to S5, S6 came up in the search for a mutant's test, C1 to C3
+cover the compact derivative (see the floorplan note of the derivative), and
+P1 to P3 the power recovery of release 1.2 (floorplan note, clock trunk of
+release 1.2). Each row
 gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Test names are bench runs (``+test=...``) or
 project scripts.
@@ -190,3 +192,55 @@ project scripts.
        runs r16 to r18 (equal in both), and run r45, the release run of
        1.1, which added the derivative's revision B finishing scripts as a
        level setting (equal again)
+   * - P1
+     - A budget on the clock group alone can be met while the block misses
+       82.0 mW: the other groups took 69.7 mW in run r18, and the hold
+       repair of a shorter, less balanced tree (about 2,200 buffers at the
+       derivative's tree stage, about 1.5 mW) lands in the combinational
+       group, so a tree at 11.5 mW passes while the block reports about
+       82.7 mW.
+     - high
+     - The block is judged on its total power at the workload in
+       sign-off's ``power`` (the locked goal ``power_mw`` of at most 82.0
+       mW). The tree and its hold repair share about 12.3 mW: the clock
+       group plus any rise of the combinational group over 14.6 mW. Each
+       trial is read by group and by instance at the tree stage, with its
+       hold buffers counted.
+     - run r46 (tree stage, ``scripts/tree_power.tcl``: clock group 11.4
+       mW, combinational 13.9 mW against 13.9 for release 1.0's tree
+       stage, 2,195 hold buffers at 1.19 mW); run r47, sign-off ``power``
+       of ``rdn``: 80.58 mW, clock 11.08 mW, combinational 14.44 mW (under
+       14.6), 2,231 hold buffers at 1.18 mW (release 1.0: 2,852 at 1.28
+       mW); trial 46d's tree, 0.9 mW more in the clock group at the tree
+       stage, is routed in run r48
+   * - P2
+     - A mean insertion that falls from 5.74 to about 4.0 ns at ss (2.10 to
+       about 1.5 ns at ff) passes every block check, which counts from the
+       register mean, but a chip balanced for release 1.0 sees
+       ``m_axis_tdata`` and the AXI4-Lite outputs change earlier.
+     - high
+     - The new insertion is an interface change: the integration notes and
+       the release notes of 1.2 give it per corner beside release 1.0's,
+       and the hand-off Liberty views carry it per corner.
+     - own clock check (``scripts/check_clocks.tcl``) at ss, tt and ff in
+       run r47 (mean insertion 3.819, 2.163, 1.474 ns on its extraction;
+       sign-off 3.909, 2.159, 1.419 against 5.738, 3.174, 2.101);
+       ``scripts/compare_liberty.py`` on the hand-off views of run r47
+       against those of release 1.0 (run r45's rebuild), in the run's
+       record. The figures change with the tree that release 1.2 takes.
+   * - P3
+     - The derivative's clock stage runs ``flow/clock_trunk.tcl``, so the
+       first edit for release 1.2 changes the released derivative while
+       its settings stay the same.
+     - medium
+     - Each release is rebuilt from its own commit (1.0 from 4c02559, 1.1
+       from 64a29e7). Every value of the trunk that depends on the outline
+       comes from the level's settings, with no default in the script, and
+       the derivative's settings give release 1.1's values (tap balancing
+       off).
+     - run r46 (the derivative's clock stage from run r45's placement:
+       ``4_cts.odb`` equal to run r45's, with the scripts of commits
+       4e7157e and 7b7fddc); run r47, a clean ``make signoff`` of all four
+       levels: the derivative's clock-stage, routed and final databases
+       equal run r45's (e182680b, 5be25575, c854600d) and both derivative
+       levels signed off again

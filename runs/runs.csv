@@ -49,3 +49,12 @@ r45,64a29e7,final (rdn; clean checkout of four levels),0.412,0,0.131,0,0,484331,
 r45,64a29e7,final (rdn_revb; clean checkout of four levels),0.402,0,0.131,0,0,484531,r45_clean_checkout_four_levels.rst
 r45,64a29e7,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0,455914,r45_clean_checkout_four_levels.rst
 r45,64a29e7,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r45_clean_checkout_four_levels.rst
+r46,4e7157e,clock tree (rdn trial 46a; derivative's trunk values),-0.031,0.000,0.198,,,,r46_rdn_trunk_trials.rst
+r46,4e7157e,clock tree (rdn trial 46b; taps balanced),0.048,0.000,0.191,,,,r46_rdn_trunk_trials.rst
+r46,4e7157e,global route (rdn trial 46b),0.078,0.000,,0,,,r46_rdn_trunk_trials.rst
+r46,7b7fddc,clock tree (rdn trial 46d; clone first and far-load repeaters),0.488,0.000,0.195,,,,r46_rdn_trunk_trials.rst
+r46,7b7fddc,global route (rdn trial 46d),-0.102,-0.102,,0,,,r46_rdn_trunk_trials.rst
+r47,04f56d2,final (rdn; clean checkout of four levels),0.429,0,0.104,0,0,461449,r47_clean_checkout_four_levels.rst
+r47,04f56d2,final (rdn_revb; clean checkout of four levels),0.429,0,0.104,0,0,461649,r47_clean_checkout_four_levels.rst
+r47,04f56d2,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0,455914,r47_clean_checkout_four_levels.rst
+r47,04f56d2,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r47_clean_checkout_four_levels.rst
