@@ -160,22 +160,23 @@ corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 Mean clock arrival at the registers after the ``clk`` pin, on the final
 layouts and sign-off's extraction:
 
-======  ====================  ====================  ==========
-corner  release 1.0 (r45)     release 1.2 tree of   change
-                              run r47
-======  ====================  ====================  ==========
-ss      5.738 ns              3.909 ns              -1.829 ns
-tt      3.174 ns              2.159 ns              -1.015 ns
-ff      2.101 ns              1.419 ns              -0.682 ns
-======  ====================  ====================  ==========
+======  ==================  ==================  ==================  ==========
+corner  release 1.0 (r45)   first tree (r47)    head's tree (r48)   change
+                                                                    (r48)
+======  ==================  ==================  ==================  ==========
+ss      5.738 ns            3.909 ns            4.422 ns            -1.316 ns
+tt      3.174 ns            2.159 ns            2.438 ns            -0.736 ns
+ff      2.101 ns            1.419 ns            1.606 ns            -0.495 ns
+======  ==================  ==================  ==================  ==========
 
 Run r47's tree is release 1.2's first; it missed the own clock check at ss
-by 6 ps, and the tree that release 1.2 takes (run r48, trial 46d of
-runs/r46_rdn_trunk_trials.rst) comes about 0.5 ns later at ss at the tree
-stage. The figures of the released tree replace these in the release notes
-of 1.2 and here; until then release 1.2 is not released and the chip
-integrates release 1.0 or 1.1. Across corners the insertion of run r47's
-tree differs by 2.49 ns, against 3.64 ns for release 1.0.
+by 6 ps. The head's tree (run r48, trial 46d of
+runs/r46_rdn_trunk_trials.rst, routed in a trial folder) passes it. Across
+corners its insertion differs by 2.82 ns, against 3.64 ns for release 1.0.
+The figures of the released tree replace these in the release notes of 1.2
+and here; until release 1.2 is released the chip integrates release 1.0 or
+1.1. Run r47's hand-off views against release 1.0's are compared in its
+record; those of the released tree will be compared the same way.
 
 Hand-off
 --------

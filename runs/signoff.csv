@@ -2,19 +2,19 @@ name,figure,value
 rdn,bench_cycles,72522
 rdn,bench_latency_extra_clocks,39
 rdn,bench_throughput_pct,100
-rdn,cell_area_um2,484331
+rdn,cell_area_um2,465105
 rdn,core_area_um2,6.77904e+06
 rdn,die_area_um2,6.83954e+06
-rdn,excepted_endpoints,1640
+rdn,excepted_endpoints,1724
 rdn,exceptions,8
-rdn,hold_slack_ns,0.130898
+rdn,hold_slack_ns,0.161796
 rdn,max_delays_ns,52.12
 rdn,period_ns,12.12
-rdn,power_mw,88.5523
-rdn,setup_slack_ns,0.41168
+rdn,power_mw,81.3898
+rdn,setup_slack_ns,0.405241
 rdn,synth_cells,40500
-rdn,timed_endpoints,29507
-rdn,wire_length_um,2.30845e+06
+rdn,timed_endpoints,29549
+rdn,wire_length_um,2.2875e+06
 rdn_compact,bench_cycles,72522
 rdn_compact,bench_latency_extra_clocks,39
 rdn_compact,bench_throughput_pct,100
@@ -50,16 +50,16 @@ rdn_compact_revb,wire_length_um,2.17417e+06
 rdn_revb,bench_cycles,72522
 rdn_revb,bench_latency_extra_clocks,39
 rdn_revb,bench_throughput_pct,100
-rdn_revb,cell_area_um2,484531
+rdn_revb,cell_area_um2,465313
 rdn_revb,core_area_um2,6.77904e+06
 rdn_revb,die_area_um2,6.83954e+06
-rdn_revb,excepted_endpoints,1640
+rdn_revb,excepted_endpoints,1724
 rdn_revb,exceptions,8
-rdn_revb,hold_slack_ns,0.131386
+rdn_revb,hold_slack_ns,0.161738
 rdn_revb,max_delays_ns,52.12
 rdn_revb,period_ns,12.12
-rdn_revb,power_mw,88.6962
-rdn_revb,setup_slack_ns,0.402227
+rdn_revb,power_mw,81.5347
+rdn_revb,setup_slack_ns,0.405748
 rdn_revb,synth_cells,40511
-rdn_revb,timed_endpoints,29507
-rdn_revb,wire_length_um,2.30986e+06
+rdn_revb,timed_endpoints,29549
+rdn_revb,wire_length_um,2.28898e+06

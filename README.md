@@ -11,7 +11,7 @@ AXI4-Lite register file. It comes in two revisions: revision A repeats the
 frame's edge row in the vertical lifting taps, and revision B, a functional
 ECO on the routed revision A, mirrors about the edge.
 
-![routed layout](runs/layout.png)
+![rdn routed with release 1.2's first clock trunk, run r47](runs/layout.png)
 
 ![compact derivative, routed, run r45](runs/layout_compact.png)
 
@@ -23,9 +23,48 @@ doc/floorplan_compact.rst.
 
 ## Status
 
-Release 1.1: all four levels are signed off by one clean-checkout `make
+**Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
+pins, placement and RTL with a clock trunk in place of its balanced tree,
+at most 82.0 mW at the workload; release notes 1.2) is **in progress and
+not signed off**. Releases 1.0 and 1.1 stand: each is rebuilt from its own
+commit, release 1.0 from 4c02559 and release 1.1 from 64a29e7. At this
+checkout, `make signoff` builds `rdn` and `rdn_revb` with release 1.2's
+trunk and the derivative as in release 1.1.
+
+| level | release | verdict at this checkout | run | figures |
+|---|---|---|---|---|
+| `rdn` | 1.2 (1.0 at 4c02559) | not signed off | r47 (first tree); r48 (this checkout's tree, trial folder: 81.39 mW, own checks pass, record rows written) | SIGNOFF FAIL on `record` alone (29 passed): power 80.58 mW (goal at most 82.0), clock 11.08 mW, setup +0.429 ns, hold +0.104 ns; own clock check fails at ss by 6 ps |
+| `rdn_revb` | 1.2 (1.0 at 4c02559) | not signed off | r47 (first tree); r48 (81.53 mW, 43 cells added, 0 moved, sign-off passing but for record, record rows written) | SIGNOFF FAIL on `record` alone (30 passed): 80.72 mW, 43 cells added, 0 moved; setup +0.429 ns, hold +0.104 ns |
+| `rdn_compact` | 1.1 | SIGNOFF PASS, 30 passed | r47, equal to r45 | clock-stage, routed and final databases equal run r45's; every own check passes |
+| `rdn_compact_revb` | 1.1 | SIGNOFF PASS, 31 passed | r47 | final database equal run r45's; every own check passes |
+
+Run r47 (runs/r47_clean_checkout_four_levels.rst) is one `make signoff` of
+all four levels on a fresh clone of commit 04f56d2 with `build/` on an
+empty folder; a second build of `rdn` repeated its databases byte for byte
+(`routed.odb` a42efee4..., `final.odb` ff3edf16..., revision B's
+`final.odb` dbd3ce65...). Sign-off's `record` compares each level with
+runs/signoff.csv, which holds release 1.0's rows, so the first run of a new
+tree fails it by design; the rows are written by `signoff run --record`
+from the run that release 1.2 takes. The own clock check failed at ss on
+`u_linebuf/u_pack_a/write_address[8]`, 306 ps before the register mean
+(bound 300), because release 1.0's balancing cloned long trunk nets after
+the trunk's tap chains had been measured and the post-route finishing
+round split one of them before a single tap. The tree at this checkout
+(trial 46d, commit 7b7fddc, runs/r46_rdn_trunk_trials.rst) clones those
+nets first and gives far loads repeaters of their own; it passes the own
+clock check at the tree stage with 0.9 mW more in the clock group. Routed in its trial folder (run r48,
+runs/r48_rdn_trunk_46d_routed.rst), that tree passes the own clock check at
+ss, tt and ff (worst port register 179 ps from the mean at ss) and sign-off
+passes every check but `record`: 81.39 mW at the workload (goal at most
+82.0; clock group 11.81 mW), setup +0.405 ns, hold +0.162 ns, mean
+insertion 4.42, 2.44 and 1.61 ns at ss, tt and ff, port skew 0.173 ns.
+Its `record` rows are in runs/signoff.csv; release 1.2 needs a clean
+`make signoff` of all four levels that repeats run r48's databases and
+passes `record`, which has not been run.
+
+Release 1.1: all four levels were signed off by one clean-checkout `make
 signoff` (run r45, commit 64a29e7, runs/r45_clean_checkout_four_levels.rst),
-and every own check passes.
+and every own check passed.
 
 | level | verdict | run | figures |
 |---|---|---|---|
@@ -85,6 +124,31 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), and the derivative's at a core of 3,681.38 x
 1,340.96 um in a die of 3,692.42 x 1,351.84 um (4,991,561 um2). The locked
 `die_area_um2` goal of each level checks its own.
+
+### Release 1.2, revision A against the targets (run r47, first tree; not signed off)
+
+| target | specification | measured | source |
+|---|---|---|---|
+| power at the workload | at most 82.0 mW (locked goal from release 1.2) | 80.58 mW (estimate): clock 11.08, sequential 19.71, combinational 14.44, macros 35.35 | sign-off `power`, `goals` |
+| clock power per corner | (release 1.0: 15.4 / 18.9 / 21.5 mW) | 9.0 / 11.1 / 12.5 mW at ss / tt / ff (estimate) | scripts/tree_power.tcl with sign-off's extraction and activity |
+| hold buffers | counted (design review P1) | 2,231, 1.18 mW at tt (release 1.0: 2,852, 1.28 mW) | scripts/clock_cells.tcl, scripts/tree_power.tcl |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.429 ns (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.104 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.348 ns at ss, met | sign-off `clocks` |
+| port registers against the register mean | 300 ps (own check) | ss: control and scan -306 ps (miss), register bus -343 ps (bound 485); tt and ff pass | scripts/check_clocks.tcl |
+| macro clock pins against the register mean | 500 ps (own check) | 3.628 to 4.066 ns at ss, bank 1's capture registers 444 to 482 ps after its `clk1` | scripts/check_clocks.tcl |
+| mean insertion | aim about 4.0 ns at ss | 3.909 / 2.159 / 1.419 ns at ss / tt / ff (release 1.0: 5.738 / 3.174 / 2.101); an interface change (integration notes) | sign-off `clocks` |
+| slew and capacitance | Liberty and SDC limits | none over | sign-off `electrical` |
+| static IR drop | 3% per rail | 0.345 mV (sign-off); VDD 0.29, VSS 0.30 mV (own check) | sign-off `ir`, scripts/check_ir.tcl |
+| outline, pins, layers | release 1.0's | 49.7% routed, die 1.993:1, none south, met1 to met4 | own checks, sign-off `routing` |
+| DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| scan | eight chains shift | 9 passed, 0 failed | scripts/scan_shift.py |
+| record | within 2% of runs/signoff.csv | fails: power, cell area and excepted endpoints against release 1.0's rows | sign-off `record` |
+
+Revision B on run r47's database: the same ECO, 43 cells added, 0 moved, 26
+crossbar gates removed, none outside the channels and the ECO region;
+`frozen` and the goals pass (80.72 mW); setup +0.429 ns, hold +0.104 ns;
+SIGNOFF FAIL on `record` alone.
 
 ### Release 1.0, revision A against the targets (run r18)
 
@@ -165,6 +229,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
+| release 1.2 not signed off | run r47: `rdn` and `rdn_revb` SIGNOFF FAIL on `record` alone, 80.58 and 80.72 mW against the goal of 82.0; own clock check at ss 306 ps (bound 300); run r48 (trial 46d, this checkout's tree): SIGNOFF FAIL on `record` alone against release 1.0's rows, 81.39 mW, own clock check passing at every corner; no clean run of this checkout yet | the first tree's balancing was undone by cloning after its chains were measured and by a post-route split of a trunk net; `record` needs rows from the run that release 1.2 takes and then a clean run that repeats it |
 | release bars | `signoff run --release` fails `mutants` at every level, every other check passing: 24 of 30 with the main testbench alone, bar 26 (runs/release_r17.rst for release 1.0; runs/release_r45.rst for all four levels of 1.1) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10; the testbench is locked for release 1.1 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
@@ -209,7 +274,7 @@ NumPy.
 | `model/` | the bit-exact reference model, the case generator and its checks |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
 | `tests/unit/`, `tests/xprop/` | unit benches and the four-state check |
-| `flow/` | constraints by mode, the Tcl flow on OpenROAD-flow-scripts, the post-route ECO and the revision B ECO; `flow/levels/` holds the derivative's settings |
+| `flow/` | constraints by mode, the Tcl flow on OpenROAD-flow-scripts, the post-route ECO and the revision B ECO; `flow/levels/` holds each level's settings |
 | `eco/` | revision B: the RTL and test patches and the make rules that apply them to a copy |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
