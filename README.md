@@ -43,9 +43,9 @@ all four levels on a fresh clone of commit 04f56d2 with `build/` on an
 empty folder; a second build of `rdn` repeated its databases byte for byte
 (`routed.odb` a42efee4..., `final.odb` ff3edf16..., revision B's
 `final.odb` dbd3ce65...). Sign-off's `record` compares each level with
-runs/signoff.csv, which holds release 1.0's rows, so the first run of a new
-tree fails it by design; the rows are written by `signoff run --record`
-from the run that release 1.2 takes. The own clock check failed at ss on
+runs/signoff.csv, which held release 1.0's rows at run r47, so the first
+run of a new tree fails it by design; the rows of `rdn` and `rdn_revb` now
+come from run r48 (`signoff run --record`). The own clock check failed at ss on
 `u_linebuf/u_pack_a/write_address[8]`, 306 ps before the register mean
 (bound 300), because release 1.0's balancing cloned long trunk nets after
 the trunk's tap chains had been measured and the post-route finishing
