@@ -212,7 +212,10 @@ project scripts.
        of ``rdn``: 80.58 mW, clock 11.08 mW, combinational 14.44 mW (under
        14.6), 2,231 hold buffers at 1.18 mW (release 1.0: 2,852 at 1.28
        mW); trial 46d's tree, 0.9 mW more in the clock group at the tree
-       stage, is routed in run r48
+       stage, routed in run r48; run r49, release 1.2's clean ``make
+       signoff``: 81.39 mW (goal at most 82.0), clock 11.81 mW,
+       combinational 14.52 mW, 2,352 hold buffers at 1.23 mW, and 81.54 mW
+       at revision B
    * - P2
      - A mean insertion that falls from 5.74 to about 4.0 ns at ss (2.10 to
        about 1.5 ns at ff) passes every block check, which counts from the
@@ -227,7 +230,12 @@ project scripts.
        sign-off 3.909, 2.159, 1.419 against 5.738, 3.174, 2.101);
        ``scripts/compare_liberty.py`` on the hand-off views of run r47
        against those of release 1.0 (run r45's rebuild), in the run's
-       record. The figures change with the tree that release 1.2 takes.
+       record; run r49, release 1.2: own clock check passes at ss, tt and
+       ff, mean insertion 4.422, 2.438 and 1.606 ns on sign-off's
+       extraction, and its hand-off views compared with release 1.0's
+       (``clk`` max clock tree path 5.964 to 4.631 ns at ss, pixel outputs
+       0.42 to 0.45 ns earlier at ff), in its record, the integration notes
+       and release notes 1.2
    * - P3
      - The derivative's clock stage runs ``flow/clock_trunk.tcl``, so the
        first edit for release 1.2 changes the released derivative while
@@ -243,4 +251,6 @@ project scripts.
        4e7157e and 7b7fddc); run r47, a clean ``make signoff`` of all four
        levels: the derivative's clock-stage, routed and final databases
        equal run r45's (e182680b, 5be25575, c854600d) and both derivative
-       levels signed off again
+       levels signed off again; run r49, release 1.2's clean ``make
+       signoff``: the same four checksums (revision B 2b15b174) and both
+       derivative levels signed off

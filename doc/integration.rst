@@ -160,23 +160,25 @@ corner (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 Mean clock arrival at the registers after the ``clk`` pin, on the final
 layouts and sign-off's extraction:
 
-======  ==================  ==================  ==================  ==========
-corner  release 1.0 (r45)   first tree (r47)    head's tree (r48)   change
-                                                                    (r48)
-======  ==================  ==================  ==================  ==========
-ss      5.738 ns            3.909 ns            4.422 ns            -1.316 ns
-tt      3.174 ns            2.159 ns            2.438 ns            -0.736 ns
-ff      2.101 ns            1.419 ns            1.606 ns            -0.495 ns
-======  ==================  ==================  ==================  ==========
+======  ==================  ==================  ==========
+corner  release 1.0 (r45)   release 1.2 (r49)   change
+======  ==================  ==================  ==========
+ss      5.738 ns            4.422 ns            -1.316 ns
+tt      3.174 ns            2.438 ns            -0.736 ns
+ff      2.101 ns            1.606 ns            -0.495 ns
+======  ==================  ==================  ==========
 
-Run r47's tree is release 1.2's first; it missed the own clock check at ss
-by 6 ps. The head's tree (run r48, trial 46d of
-runs/r46_rdn_trunk_trials.rst, routed in a trial folder) passes it. Across
-corners its insertion differs by 2.82 ns, against 3.64 ns for release 1.0.
-The figures of the released tree replace these in the release notes of 1.2
-and here; until release 1.2 is released the chip integrates release 1.0 or
-1.1. Run r47's hand-off views against release 1.0's are compared in its
-record; those of the released tree will be compared the same way.
+Across corners release 1.2's insertion spreads over 2.82 ns, against 3.64
+ns for release 1.0. Revision B adds no clock cell (4.423 ns at ss). In the
+hand-off Liberty views the ``clk`` max clock tree path falls from 5.964 to
+4.631 ns at ss, 3.329 to 2.541 at tt and 2.200 to 1.693 at ff; the pixel
+outputs change 1.19 to 1.28, 0.62 to 0.67 and 0.42 to 0.45 ns earlier, and
+the pixel inputs' hold requirements fall by 0.19 to 0.86 ns at ff (run
+r49's record, ``scripts/compare_liberty.py``). Release 1.2's first tree
+(run r47, 3.909, 2.159 and 1.419 ns) missed the own clock check at ss by 6
+ps and was not released. A chip that integrates release 1.0 or 1.1 keeps
+their insertion; one that moves to release 1.2 balances its clock to the
+figures above.
 
 Hand-off
 --------

@@ -10,47 +10,45 @@ sign-off's ``power``, about 7% below release 1.0's 88.6 mW (run r18). The
 compact derivative is released as in 1.1.
 
 Each release is rebuilt from its own commit: release 1.0 from 4c02559,
-release 1.1 from 64a29e7, release 1.2 from the commit named below.
+release 1.1 from 64a29e7, release 1.2 from 63e7c30.
 
 Status
 ------
 
-Release 1.2 is **not released**: ``rdn`` and ``rdn_revb`` are not signed
-off. The derivative's two levels are release 1.1's, rebuilt unchanged.
+All four levels of release 1.2 are signed off by one ``make signoff`` on a
+fresh clone of commit 63e7c30 with ``build/`` on an empty folder (run r49,
+runs/r49_clean_checkout_release_1_2.rst, 3 h 13 min with the two outlines
+side by side), and every own check of each level passed.
 
-Run r47 (runs/r47_clean_checkout_four_levels.rst), one ``make signoff`` of
-all four levels on a fresh clone of commit 04f56d2 with ``build/`` on an
-empty folder, built ``rdn`` with the first trunk (trial 46b of
-runs/r46_rdn_trunk_trials.rst):
+======================  =======================  ========================================
+level                   verdict (run r49)        figures
+======================  =======================  ========================================
+``rdn``                 SIGNOFF PASS, 30 passed  81.39 mW (goal at most 82.0; clock
+                                                 group 11.81 mW); setup +0.405 ns,
+                                                 hold +0.162 ns; mean insertion 4.422,
+                                                 2.438, 1.606 ns at ss, tt, ff
+``rdn_revb``            SIGNOFF PASS, 31 passed  81.54 mW (clock group 11.82 mW); 43
+                                                 cells added, 0 moved; setup +0.406 ns,
+                                                 hold +0.162 ns
+``rdn_compact``         SIGNOFF PASS, 30 passed  release 1.1's databases (run r45)
+``rdn_compact_revb``    SIGNOFF PASS, 31 passed  release 1.1's databases (run r45)
+======================  =======================  ========================================
 
-======================  ==========================  ========================================
-level                   verdict (run r47)           figures
-======================  ==========================  ========================================
-``rdn``                 SIGNOFF FAIL, 29 passed,    80.58 mW (goal at most 82.0), clock
-                        ``record`` failed           11.08 mW; setup +0.429 ns, hold
-                                                    +0.104 ns; own clock check fails at ss
-``rdn_revb``            SIGNOFF FAIL, 30 passed,    80.72 mW; 43 cells added, 0 moved;
-                        ``record`` failed           setup +0.429 ns, hold +0.104 ns
-``rdn_compact``         SIGNOFF PASS, 30 passed     databases equal run r45's
-``rdn_compact_revb``    SIGNOFF PASS, 31 passed     final database equals run r45's
-======================  ==========================  ========================================
+Power and the paths through the SRAMs rest on the SRAMs' typical-only
+model and are estimates. Release 1.2 is commit 63e7c30, with the records
+of its runs in later commits. Its databases of ``rdn`` equal those of run
+r48, a build of the same tree in a trial folder (md5 of ``routed.odb``
+9f5c3198, ``final.odb`` 0721829a, revision B's ``final.odb`` fc70ef83), and
+the derivative's equal run r45's (``4_cts.odb`` e182680b, ``routed.odb``
+5be25575, ``final.odb`` c854600d, revision B's ``final.odb`` 2b15b174).
 
-``record`` failed on power, cell area and excepted endpoints, against
-release 1.0's rows of runs/signoff.csv; every other sign-off check passed,
-the power goal included. The own clock check failed at ss on one scan
-register 306 ps before the register mean (bound 300). A second build of
-``rdn`` gave the same databases (md5 of ``routed.odb`` a42efee4,
-``final.odb`` ff3edf16, revision B's ``final.odb`` dbd3ce65).
-
-The tree at the head (trial 46d, commit 7b7fddc) clones long trunk nets
-before the column and tap chains are measured and gives far loads
-repeaters of their own. Routed in its trial folder (run r48,
-runs/r48_rdn_trunk_46d_routed.rst), it passes the own clock check at every
-corner and every sign-off check but ``record``: 81.39 mW at the workload
-(clock group 11.81 mW), setup +0.405 ns, hold +0.162 ns, mean insertion
-4.42, 2.44 and 1.61 ns at ss, tt and ff. Its rows are recorded in
-runs/signoff.csv. Release 1.2 is released when one clean ``make signoff``
-of all four levels repeats run r48's databases and passes at every level.
+``make handoff-level`` in run r49's checkout wrote the views of all four
+levels, one Liberty view per corner in a session of its own.
+``signoff run --release`` on run r49's databases (runs/release_r49.rst)
+passed every check but ``mutants`` at all four levels: the main testbench
+alone catches 24 of 30 mutants, under the bar of 26, as in releases 1.0
+and 1.1. The testbench is locked for this release, so that bar stays
+open.
 
 What changed
 ------------
@@ -74,6 +72,17 @@ What changed
   (``RDN_TRUNK_TAP_BALANCE``). Without it a scan register at the east edge
   came 525 ps after the register mean at the tree stage (bound 300; run
   r46, trial 46a).
+- Trunk nets whose wire loads their driver past the slew bound are cloned
+  before any chain is measured (``flow/clock_clone.tcl``, shared with
+  release 1.0's balancing), and loads beyond the reach of a chain's last
+  repeater get repeaters of their own (``RDN_TRUNK_REPEAT_GROUPS``,
+  ``RDN_TRUNK_CLONE``). The first tree, which cloned after the chains were
+  measured, missed the own clock check at ss by 6 ps (run r47).
+- The tree against release 1.0's (run r49): 100 balancing and 163 trunk
+  chain cells against 1,063 and 0, 884 clock buffers on clock nets against
+  1,717, 2,352 hold buffers (1.23 mW at tt) against 2,852 (1.28 mW), clock
+  power 9.6, 11.8 and 13.4 mW at ss, tt and ff against 15.4, 18.9 and 21.5
+  (estimates).
 - ``scripts/tree_power.tcl`` estimates power at the workload by group and by
   instance on a tree-stage or routed database, from an earlier sign-off
   run's activity; ``scripts/clock_stages.tcl`` lists the clock path to the
@@ -90,36 +99,45 @@ Interface change: clock insertion
 ---------------------------------
 
 The shorter insertion is an interface change (integration notes, release
-1.2). On run r47's tree the mean clock arrival at the registers after the
-``clk`` pin is 3.909, 2.159 and 1.419 ns at ss, tt and ff on sign-off's
-extraction, against release 1.0's 5.738, 3.174 and 2.101 ns: a chip
-balanced to release 1.0 sees every output change 1.83, 1.02 and 0.68 ns
+1.2). The mean clock arrival at the registers after the ``clk`` pin is
+4.422, 2.438 and 1.606 ns at ss, tt and ff on sign-off's extraction (run
+r49), against release 1.0's 5.738, 3.174 and 2.101 ns: 1.316, 0.736 and
+0.495 ns shorter. Across corners it spreads over 2.82 ns, against 3.64 ns
+for release 1.0. A chip balanced to release 1.0 sees every output change
 earlier, and its clock balancing must take the new insertion. The
 hand-off Liberty views carry the insertion per corner
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``). The tree
-at the head comes later (run r48: 4.422, 2.438 and 1.606 ns at ss, tt and
-ff, 1.32, 0.74 and 0.50 ns earlier than release 1.0), and the figures of
-the released tree replace these.
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``).
 
-On run r47's hand-off views against release 1.0's (runs/r47_clean_checkout_four_levels.rst,
-``scripts/compare_liberty.py``), the ``clk`` insertion (max clock tree path)
-falls from 5.964 to 4.229 ns at ss, 3.329 to 2.354 at tt and 2.200 to 1.545
-at ff, the pixel outputs' clock-to-output delays by 1.67 to 1.89, 0.89 to
-1.01 and 0.60 to 0.68 ns, and the pixel inputs' hold requirements with
-them.
+Release 1.2's hand-off views against release 1.0's (run r49's record,
+``scripts/compare_liberty.py``, 77 arcs a corner at the SDC's 10 fF load):
+
+======================================  ===============  ===============  ===============
+arc (1.0 -> 1.2, ns)                    ss               tt               ff
+======================================  ===============  ===============  ===============
+``clk`` max clock tree path             5.964 -> 4.631   3.329 -> 2.541   2.200 -> 1.693
+``clk`` min clock tree path             5.516 -> 4.073   3.045 -> 2.242   2.006 -> 1.479
+pixel outputs, clock to output          -1.28 to -1.19   -0.67 to -0.62   -0.45 to -0.42
+``s_axis_tready``, clock to output      -1.60            -0.88            -0.57
+pixel inputs, hold requirement          -2.47 to -0.56   -1.29 to -0.33   -0.86 to -0.19
+pixel inputs, setup requirement         +1.17 to +2.54   +0.63 to +1.30   +0.41 to +0.85
+======================================  ===============  ===============  ===============
+
+The AXI4-Lite outputs have no arc in either release's views (they are
+timed against ``axil_clk``, which the views do not model): they change
+earlier by the fall of the insertion.
 
 Open items
 ----------
 
-- ``rdn`` and ``rdn_revb`` are not signed off (above). Release 1.2 needs one clean ``make signoff`` of the head that repeats run
-  r48's databases; run r48's figures are from a trial folder.
-- The mean insertion of run r48's tree at ss, 4.42 ns, is over the plan's
-  aim of about 4.0 ns; run r47's tree reached 3.91 ns and missed the own
-  clock check by 6 ps.
-- The power goal is met by 0.61 mW in run r48 (81.39 mW against 82.0,
-  estimate); no power recovery stage was needed.
-- ``signoff run --release`` fails ``mutants`` at every level of release 1.1
-  (24 of 30 with the main testbench alone, bar 26; runs/release_r45.rst);
-  it was not run on release 1.2's levels, which are not signed off.
+- ``signoff run --release`` fails ``mutants`` at all four levels (24 of 30 with the
+  main testbench alone, bar 26; runs/release_r49.rst); the
+  testbench is locked for this release, so the release bar for mutants
+  stays open, as in releases 1.0 and 1.1.
+- The mean insertion at ss, 4.42 ns, is over the plan's aim of about 4.0
+  ns: the far-load repeaters and 163 tap chain stages add it. Run r47's
+  tree, without them, reached 3.91 ns and missed the own clock check at ss
+  by 6 ps. The aim is the plan's, not a sign-off limit.
+- The power goal is met by 0.61 mW (81.39 mW against 82.0, estimate), and
+  by 0.46 mW at revision B; no power recovery stage was needed.
 - Release 1.0's and 1.1's open items stand: mutant 11, metal fill, and the
   derivative's insertion at ss (3.515 ns, aim 3.5 ns).

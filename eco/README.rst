@@ -189,8 +189,9 @@ Finishing scripts. A level may name scripts (``RDN_REVB_FINISH_TCL``) that
 run in turn on the ECO's results before its antenna session. The
 derivative names two, and from release 1.2 on ``rdn`` names the same two
 (``flow/levels/rdn.mk``); release 1.0 named none. Each does nothing where it
-finds nothing to mend: on run r47's ``rdn`` the repeater script found no
-net over its bound and the layer hop no violation.
+finds nothing to mend: on the ``rdn`` of runs r47 and r49 (release 1.2)
+the repeater script found no net over its bound and the layer hop no
+violation.
 
 - ``flow/eco_revb_repeat.tcl``, repeaters. On the derivative the unpacker
   stands by the west pins, so the tap chain of ``u_unpack/_330_`` runs about

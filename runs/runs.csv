@@ -60,3 +60,7 @@ r47,04f56d2,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0
 r47,04f56d2,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r47_clean_checkout_four_levels.rst
 r48,7b7fddc,final (rdn trial 46d; trial folder),0.405,0,0.162,0,0,465105,r48_rdn_trunk_46d_routed.rst
 r48,7b7fddc,final (rdn_revb on trial 46d; trial folder),0.406,0,0.162,0,0,465313,r48_rdn_trunk_46d_routed.rst
+r49,63e7c30,final (rdn; clean checkout of four levels; release 1.2),0.405,0,0.162,0,0,465105,r49_clean_checkout_release_1_2.rst
+r49,63e7c30,final (rdn_revb; clean checkout of four levels; release 1.2),0.406,0,0.162,0,0,465313,r49_clean_checkout_release_1_2.rst
+r49,63e7c30,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0,455914,r49_clean_checkout_release_1_2.rst
+r49,63e7c30,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r49_clean_checkout_release_1_2.rst

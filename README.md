@@ -11,7 +11,7 @@ AXI4-Lite register file. It comes in two revisions: revision A repeats the
 frame's edge row in the vertical lifting taps, and revision B, a functional
 ECO on the routed revision A, mirrors about the edge.
 
-![rdn routed with release 1.2's first clock trunk, run r47](runs/layout.png)
+![rdn of release 1.2, routed with its clock trunk, run r49](runs/layout.png)
 
 ![compact derivative, routed, run r45](runs/layout_compact.png)
 
@@ -25,42 +25,39 @@ doc/floorplan_compact.rst.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
-at most 82.0 mW at the workload; release notes 1.2) is **in progress and
-not signed off**. Releases 1.0 and 1.1 stand: each is rebuilt from its own
-commit, release 1.0 from 4c02559 and release 1.1 from 64a29e7. At this
-checkout, `make signoff` builds `rdn` and `rdn_revb` with release 1.2's
-trunk and the derivative as in release 1.1.
+at most 82.0 mW at the workload; release notes 1.2) is **signed off at all
+four levels** by one `make signoff` on a fresh clone of commit 63e7c30 with
+`build/` on an empty folder (run r49, runs/r49_clean_checkout_release_1_2.rst,
+3 h 13 min), with every own check passing. Release 1.2 is commit 63e7c30;
+release 1.0 is rebuilt from 4c02559 and release 1.1 from 64a29e7. The
+figures below come from run r49 of commit 63e7c30.
 
-| level | release | verdict at this checkout | run | figures |
-|---|---|---|---|---|
-| `rdn` | 1.2 (1.0 at 4c02559) | not signed off | r47 (first tree); r48 (this checkout's tree, trial folder: 81.39 mW, own checks pass, record rows written) | SIGNOFF FAIL on `record` alone (29 passed): power 80.58 mW (goal at most 82.0), clock 11.08 mW, setup +0.429 ns, hold +0.104 ns; own clock check fails at ss by 6 ps |
-| `rdn_revb` | 1.2 (1.0 at 4c02559) | not signed off | r47 (first tree); r48 (81.53 mW, 43 cells added, 0 moved, sign-off passing but for record, record rows written) | SIGNOFF FAIL on `record` alone (30 passed): 80.72 mW, 43 cells added, 0 moved; setup +0.429 ns, hold +0.104 ns |
-| `rdn_compact` | 1.1 | SIGNOFF PASS, 30 passed | r47, equal to r45 | clock-stage, routed and final databases equal run r45's; every own check passes |
-| `rdn_compact_revb` | 1.1 | SIGNOFF PASS, 31 passed | r47 | final database equal run r45's; every own check passes |
+| level | release | verdict (run r49) | figures |
+|---|---|---|---|
+| `rdn` | 1.2 | SIGNOFF PASS, 30 passed | power 81.39 mW (goal at most 82.0; estimate), clock group 11.81 mW; setup +0.405 ns at ss, hold +0.162 ns at ff; mean insertion 4.422 / 2.438 / 1.606 ns at ss / tt / ff |
+| `rdn_revb` | 1.2 | SIGNOFF PASS, 31 passed | 81.54 mW, clock group 11.82 mW; 43 cells added, 0 moved; setup +0.406 ns, hold +0.162 ns |
+| `rdn_compact` | 1.1 (unchanged in 1.2) | SIGNOFF PASS, 30 passed | clock-stage, routed and final databases equal run r45's |
+| `rdn_compact_revb` | 1.1 (unchanged in 1.2) | SIGNOFF PASS, 31 passed | final database equals run r45's |
 
-Run r47 (runs/r47_clean_checkout_four_levels.rst) is one `make signoff` of
-all four levels on a fresh clone of commit 04f56d2 with `build/` on an
-empty folder; a second build of `rdn` repeated its databases byte for byte
-(`routed.odb` a42efee4..., `final.odb` ff3edf16..., revision B's
-`final.odb` dbd3ce65...). Sign-off's `record` compares each level with
-runs/signoff.csv, which held release 1.0's rows at run r47, so the first
-run of a new tree fails it by design; the rows of `rdn` and `rdn_revb` now
-come from run r48 (`signoff run --record`). The own clock check failed at ss on
-`u_linebuf/u_pack_a/write_address[8]`, 306 ps before the register mean
-(bound 300), because release 1.0's balancing cloned long trunk nets after
-the trunk's tap chains had been measured and the post-route finishing
-round split one of them before a single tap. The tree at this checkout
-(trial 46d, commit 7b7fddc, runs/r46_rdn_trunk_trials.rst) clones those
-nets first and gives far loads repeaters of their own; it passes the own
-clock check at the tree stage with 0.9 mW more in the clock group. Routed in its trial folder (run r48,
-runs/r48_rdn_trunk_46d_routed.rst), that tree passes the own clock check at
-ss, tt and ff (worst port register 179 ps from the mean at ss) and sign-off
-passes every check but `record`: 81.39 mW at the workload (goal at most
-82.0; clock group 11.81 mW), setup +0.405 ns, hold +0.162 ns, mean
-insertion 4.42, 2.44 and 1.61 ns at ss, tt and ff, port skew 0.173 ns.
-Its `record` rows are in runs/signoff.csv; release 1.2 needs a clean
-`make signoff` of all four levels that repeats run r48's databases and
-passes `record`, which has not been run.
+Run r49 built the databases of run r48, a build of the same tree in a
+trial folder at the same thread count (`routed.odb` 9f5c3198...,
+`final.odb` 0721829a..., revision B's `final.odb` fc70ef83...), and the
+derivative's of run r45 (`4_cts.odb` e182680b..., `routed.odb`
+5be25575..., `final.odb` c854600d..., revision B's 2b15b174...). Sign-off's
+`record` compared `rdn` and `rdn_revb` with run r48's rows in
+runs/signoff.csv. `signoff run --release` on run r49's databases
+(runs/release_r49.rst) passes every check but `mutants` at all four
+levels: the main testbench alone catches 24 of 30 mutants, under the bar
+of 26, as in releases 1.0 and 1.1; the testbench is locked for this
+release, so that bar stays open.
+
+Release 1.2's first tree (run r47, runs/r47_clean_checkout_four_levels.rst)
+reached 80.58 mW and 3.91 ns but missed the own clock check at ss by 6 ps,
+because release 1.0's balancing cloned long trunk nets after the trunk's
+tap chains had been measured and the post-route finishing round split one
+of them before a single tap. The released tree (trial 46d,
+runs/r46_rdn_trunk_trials.rst) clones those nets first and gives far loads
+repeaters of their own, for 0.7 mW more in the clock group.
 
 Release 1.1: all four levels were signed off by one clean-checkout `make
 signoff` (run r45, commit 64a29e7, runs/r45_clean_checkout_four_levels.rst),
@@ -125,30 +122,40 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,340.96 um in a die of 3,692.42 x 1,351.84 um (4,991,561 um2). The locked
 `die_area_um2` goal of each level checks its own.
 
-### Release 1.2, revision A against the targets (run r47, first tree; not signed off)
+### Release 1.2, revision A against the targets (run r49)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| power at the workload | at most 82.0 mW (locked goal from release 1.2) | 80.58 mW (estimate): clock 11.08, sequential 19.71, combinational 14.44, macros 35.35 | sign-off `power`, `goals` |
-| clock power per corner | (release 1.0: 15.4 / 18.9 / 21.5 mW) | 9.0 / 11.1 / 12.5 mW at ss / tt / ff (estimate) | scripts/tree_power.tcl with sign-off's extraction and activity |
-| hold buffers | counted (design review P1) | 2,231, 1.18 mW at tt (release 1.0: 2,852, 1.28 mW) | scripts/clock_cells.tcl, scripts/tree_power.tcl |
-| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.429 ns (estimate) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.104 ns (ff) | sign-off `slack` |
-| port skew | within the sign-off bound | 0.348 ns at ss, met | sign-off `clocks` |
-| port registers against the register mean | 300 ps (own check) | ss: control and scan -306 ps (miss), register bus -343 ps (bound 485); tt and ff pass | scripts/check_clocks.tcl |
-| macro clock pins against the register mean | 500 ps (own check) | 3.628 to 4.066 ns at ss, bank 1's capture registers 444 to 482 ps after its `clk1` | scripts/check_clocks.tcl |
-| mean insertion | aim about 4.0 ns at ss | 3.909 / 2.159 / 1.419 ns at ss / tt / ff (release 1.0: 5.738 / 3.174 / 2.101); an interface change (integration notes) | sign-off `clocks` |
+| power at the workload | at most 82.0 mW (locked goal from release 1.2) | 81.39 mW (estimate): clock 11.81, sequential 19.71, combinational 14.52, macros 35.35 (release 1.0: 88.55) | sign-off `power`, `goals` |
+| clock power per corner | (release 1.0: 15.4 / 18.9 / 21.5 mW) | 9.6 / 11.8 / 13.4 mW at ss / tt / ff (estimate) | scripts/tree_power.tcl with sign-off's extraction and activity |
+| hold buffers | counted (design review P1) | 2,352, 1.23 mW at tt (release 1.0: 2,852, 1.28 mW) | scripts/clock_cells.tcl, scripts/tree_power.tcl |
+| chain and clock cells | (release 1.0: 1,063 chain cells, 1,717 clock buffers) | 100 balancing and 163 trunk chain cells, 884 clock buffers, 17 clock gates | scripts/clock_cells.tcl |
+| setup, ss 1.60 V 100 C, 5% OCV | no violation | +0.405 ns, TNS 0 (estimate) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.162 ns (ff) | sign-off `slack` |
+| port skew | within the sign-off bound | 0.173 ns, met | sign-off `clocks` |
+| port registers against the register mean | 300 ps (own check) | ss: control and scan -179 ps, register bus -143 ps (bound 485); tt and ff pass | scripts/check_clocks.tcl |
+| macro clock pins against the register mean | 500 ps (own check) | 4.081 to 4.537 ns at ss (-257 to +199 ps of the mean) | scripts/check_clocks.tcl |
+| clock-pin slew at tt, macros included | 150 ps | none over | scripts/check_clocks.tcl |
+| mean insertion | aim about 4.0 ns at ss | 4.422 / 2.438 / 1.606 ns at ss / tt / ff (release 1.0: 5.738 / 3.174 / 2.101); an interface change (integration notes) | sign-off `clocks` |
 | slew and capacitance | Liberty and SDC limits | none over | sign-off `electrical` |
 | static IR drop | 3% per rail | 0.345 mV (sign-off); VDD 0.29, VSS 0.30 mV (own check) | sign-off `ir`, scripts/check_ir.tcl |
-| outline, pins, layers | release 1.0's | 49.7% routed, die 1.993:1, none south, met1 to met4 | own checks, sign-off `routing` |
+| outline, pins, layers | release 1.0's | 49.8% routed, die 1.993:1, none south, met1 to met4 | own checks, sign-off `routing` |
 | DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | scan | eight chains shift | 9 passed, 0 failed | scripts/scan_shift.py |
-| record | within 2% of runs/signoff.csv | fails: power, cell area and excepted endpoints against release 1.0's rows | sign-off `record` |
+| record | within 2% of runs/signoff.csv | passes against run r48's rows | sign-off `record` |
 
-Revision B on run r47's database: the same ECO, 43 cells added, 0 moved, 26
-crossbar gates removed, none outside the channels and the ECO region;
-`frozen` and the goals pass (80.72 mW); setup +0.429 ns, hold +0.104 ns;
-SIGNOFF FAIL on `record` alone.
+### Release 1.2, revision B against the targets (run r49)
+
+| target | specification | measured | source |
+|---|---|---|---|
+| power at the workload | at most 82.0 mW | 81.54 mW (estimate), clock 11.82 mW | sign-off `power`, `goals` |
+| cells added by the ECO | at most 150 | 43 | sign-off `goals`, scripts/check_eco_cells.py |
+| cells moved | at most 300 | 0 | sign-off `frozen`, `goals` |
+| cells outside the crossbar changed | none | none (26 crossbar gates removed) | sign-off `frozen` |
+| cells in the macro channels and the ECO region | all | all | scripts/check_eco_cells.py |
+| setup, ss / hold, ff | no violation | +0.406 ns / +0.162 ns | sign-off `slack` |
+| DRC, LVS, antenna | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| scan | every chain shifts | 9 passed, 0 failed | scripts/scan_shift.py |
 
 ### Release 1.0, revision A against the targets (run r18)
 
@@ -229,16 +236,19 @@ SIGNOFF FAIL on `record` alone.
 
 | item | figure (run) | cause |
 |---|---|---|
-| release 1.2 not signed off | run r47: `rdn` and `rdn_revb` SIGNOFF FAIL on `record` alone, 80.58 and 80.72 mW against the goal of 82.0; own clock check at ss 306 ps (bound 300); run r48 (trial 46d, this checkout's tree): SIGNOFF FAIL on `record` alone against release 1.0's rows, 81.39 mW, own clock check passing at every corner; no clean run of this checkout yet | the first tree's balancing was undone by cloning after its chains were measured and by a post-route split of a trunk net; `record` needs rows from the run that release 1.2 takes and then a clean run that repeats it |
-| release bars | `signoff run --release` fails `mutants` at every level, every other check passing: 24 of 30 with the main testbench alone, bar 26 (runs/release_r17.rst for release 1.0; runs/release_r45.rst for all four levels of 1.1) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10; the testbench is locked for release 1.1 |
+| clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
+| power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
+| release bars | `signoff run --release` fails `mutants` at every level, every other check passing: 24 of 30 with the main testbench alone, bar 26 (runs/release_r17.rst for release 1.0; runs/release_r45.rst for all four levels of 1.1; runs/release_r49.rst for all four levels of 1.2) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10; the testbench is locked for releases 1.1 and 1.2 |
 | mutant 11 | survives both testbenches | see the row above and design review S6 |
 | metal fill | not inserted | the platform streams fill to the wrong layers; left to chip assembly |
 | clock insertion of the derivative | run r45: 3.515 ns at ss, 1.946 at tt, 1.288 at ff (aim 3.5 ns at ss missed by 15 ps; run r43 3.48, run r41 3.14 with 104 slew misses); clock power 10.2 against 18.9 mW | the column chains and the two buffers per macro clock pin add stages; an aim of the derivative's plan, not a sign-off limit |
 | wire model on the derivative | layer RC within the fit's error on run r32 (C -3 to +13%, R within 1%); the signal wire class of the placement estimate came out 1.8 times the flow's; placing with it (run r35) over-buffered the short nets (10,904 placement buffers against 5,047, setup -0.182 ns at the tree stage against +0.023 ns), so the derivative keeps release 1.0's model and repairs the long nets on global-route parasitics | the routers' paths run longer than their Steiner estimate on the long nets only (floorplan note of the derivative, wire model and repairs at global route) |
 
-Hand-off views of all four levels come from run r45 (runs/handoff_r45.rst,
-`make handoff` in its clean checkout); release 1.0's are those of run r17
-(runs/handoff_r17.rst) again, since its databases equal run r18's.
+Hand-off views of release 1.2's `rdn` and `rdn_revb` come from run r49
+(`make handoff-level` in its clean checkout; Liberty views compared with
+release 1.0's in its record). The derivative's are run r45's
+(runs/handoff_r45.rst), whose databases run r49 repeated; release 1.0's are
+those of run r17 (runs/handoff_r17.rst).
 
 ## Tools
 
