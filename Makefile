@@ -73,10 +73,10 @@ endef
 
 # A level's own hook scripts join the hash of the stage that runs them, and
 # its settings file that of the floorplan.
-PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
+PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL RDN_SPARE_TCL
 CTS_HOOKS := POST_CTS_TCL
-ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
-ECO_HOOKS := RDN_ECO_FINISH_TCL
+ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL
+ECO_HOOKS := RDN_ECO_FINISH_TCL RDN_ECO_LAST_TCL
 level_hooks = $(foreach name,$(1),$(if $(filter $(name),$(LEVEL_NAMES)),$($(name))))
 
 $(STAMPS)/views.hash: FORCE
@@ -190,7 +190,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # so that it can run again without routing again. A level may name a
 # finishing round (RDN_ECO_FINISH_TCL), run twice between the slew and hold
 # rounds.
-ECO_FINISH := $(call level_hooks,$(ECO_HOOKS))
+ECO_FINISH := $(call level_hooks,RDN_ECO_FINISH_TCL)
+ECO_LAST := $(call level_hooks,RDN_ECO_LAST_TCL)
 ECO_HOLD_IN := $(BUILD)/$(if $(ECO_FINISH),eco_finish,eco_slew).odb
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
@@ -222,6 +223,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	RDN_ECO_ROUND=hold RDN_ECO_PASS=1 RDN_ECO_IN=$(ECO_HOLD_IN) RDN_ECO_OUT=$(RESULTS)/5_route.odb \
 	  RDN_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast RUN_LOG_NAME_STEM=5_5_eco_hold
+	$(if $(ECO_LAST),printf 'read_db %s\nsource %s\nwrite_db %s\n' $(RESULTS)/5_route.odb $(ECO_LAST) $(RESULTS)/5_route.odb \
+	  > $(BUILD)/eco_last.tcl && $(OPENROAD) $(BUILD)/eco_last.tcl 2>&1 | tee $(BUILD)/eco_last.log)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
@@ -285,7 +288,7 @@ define handoff_views
 	mv $(3)/rdn_*.lib $(3)/lib/
 	cp $(2)/final.gds $(3)/rdn.gds
 	cp $(2)/final.odb $(3)/rdn.odb
-	cp $(ROOT)/flow/constraints/rdn_func.sdc $(ROOT)/flow/constraints/rdn_shift.sdc $(3)/
+	cp $(ROOT)/flow/constraints/rdn_func.sdc $(ROOT)/flow/constraints/rdn_shift.sdc $(ROOT)/flow/constraints/rdn_views.sdc $(3)/
 	for mode in func shift; do \
 	  cp $(2)/handoff_signoff/timing/$$mode/ss_100C_1v60/setup.rpt $(3)/reports/setup_$${mode}_ss.rpt; \
 	  cp $(2)/handoff_signoff/timing/$$mode/ff_n40C_1v95/hold.rpt $(3)/reports/hold_$${mode}_ff.rpt; \
@@ -294,7 +297,7 @@ define handoff_views
 endef
 
 VIEWS := $(BUILD)/views/handoff
-$(STAMPS)/handoff.done: $(STAMPS)/final.done $(ROOT)/flow/handoff.tcl
+$(STAMPS)/handoff.done: $(STAMPS)/final.done $(ROOT)/flow/handoff.tcl $(ROOT)/flow/constraints/rdn_views.sdc
 	$(call handoff_views,$(SIGNOFF_CONFIG),$(BUILD),$(VIEWS))
 	touch $@
 
@@ -305,7 +308,7 @@ handoff:
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
 
 .PHONY: revb-handoff
-revb-handoff: revb-layout $(ROOT)/flow/handoff.tcl
+revb-handoff: revb-layout $(ROOT)/flow/handoff.tcl $(ROOT)/flow/constraints/rdn_views.sdc
 	$(call handoff_views,$(REVB_CONFIG),$(REVB_LAYOUT),$(REVB_LAYOUT)/views/handoff)
 
 # Layout picture for runs/, the cells coloured by unit

@@ -592,6 +592,17 @@ proc trunk_arrival {pin} {
   return $latest
 }
 
+# Gates that RDN_TRUNK_IGNORE matches, such as the spare gates, whose
+# flops get no clock in function, set no target for the macros.
+proc ignored_gate {inst} {
+  foreach pattern [trunk_setting IGNORE {}] {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc trunk_arrivals {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -607,12 +618,15 @@ proc trunk_arrivals {} {
       }
       continue
     }
-    if {![is_clock_gate $inst]} continue
+    if {![is_clock_gate $inst] || [ignored_gate $inst]} continue
     set times {}
     foreach sink [lindex [buffered_sinks [[$inst findITerm GCLK] getNet]] 0] {
       set sink_inst [$sink getInst]
       if {[$sink isClocked] && ![[$sink_inst getMaster] isBlock] && ![is_clock_gate $sink_inst]} {
-        lappend times [trunk_arrival [sta::find_pin [$sink getName]]]
+        set time [trunk_arrival [sta::find_pin [$sink getName]]]
+        if {$time ne ""} {
+          lappend times $time
+        }
       }
     }
     if {[llength $times]} {
@@ -719,9 +733,14 @@ proc tap_arrivals {} {
     set times {}
     foreach iterm [[output_net $inst] getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend times [trunk_arrival [sta::find_pin [$iterm getName]]]
+        set time [trunk_arrival [sta::find_pin [$iterm getName]]]
+        if {$time ne ""} {
+          lappend times $time
+        }
       }
     }
+    # A spare gate's enable is tied low, so no clock reaches its taps.
+    if {![llength $times]} continue
     dict set means $unit [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
   return $means

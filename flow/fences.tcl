@@ -195,5 +195,10 @@ puts [format "ECO region: %d registers and %d cells of logic, %.0f um2, in %d ro
   [llength $registers] [expr {[llength $decode] - [llength $registers]}] [cell_area $decode] \
   $rows [expr {$east - $west}]]
 
+# Spare cells of a level that names them, stitched with the rest
+if {[info exists ::env(RDN_SPARE_TCL)] && $::env(RDN_SPARE_TCL) ne ""} {
+  source $::env(RDN_SPARE_TCL)
+}
+
 # Scan chains, stitched once the fences hold their flops
 source $::env(RDN_ROOT)/flow/stitch.tcl

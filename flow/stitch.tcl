@@ -137,14 +137,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [two_opt $points 60]
   set members [lmap index [lrange $order 1 end-1] {lindex $members [expr {$index - 1}]}]
 
-  # A synchronizer flop may not come last, so the last ordinary flop is
-  # moved to the end.
+  # A spare flop has no clock in the functional mode, so it may not come
+  # first or last, and a synchronizer flop may not come last. The nearest
+  # ordinary flop is moved to each end.
+  set position 0
+  while {$position < [llength $members] && [string match spare_* [[lindex $members $position 0] getName]]} {
+    incr position
+  }
+  if {$position >= [llength $members]} {
+    error "chain $chain holds only spare flops"
+  }
+  set members [concat [list [lindex $members $position]] [lreplace $members $position $position]]
   set position [expr {[llength $members] - 1}]
-  while {$position >= 0 && [string match $synchronizer_pattern [[lindex $members $position 0] getName]]} {
+  while {$position >= 0 && ([string match $synchronizer_pattern [[lindex $members $position 0] getName]]
+      || [string match spare_* [[lindex $members $position 0] getName]])} {
     incr position -1
   }
-  if {$position < 0} {
-    error "chain $chain holds only synchronizer flops"
+  if {$position < 1} {
+    error "chain $chain holds only synchronizer and spare flops"
   }
   set members [concat [lreplace $members $position $position] [list [lindex $members $position]]]
   lappend chains $members

@@ -394,6 +394,38 @@ if {$corner eq "typical"} {
   puts "note: the slew limit is judged at the typical corner only"
 }
 
+# Spare flops
+# Each spare gate's enable is the Q of a spare flop behind it, whose D is
+# tied low, so in the silicon the gate closes at the first edge. STA sees a
+# flop there and times the spare flops, whose clock pins are reported here
+# and not judged.
+set spare_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdfxtp*" spare_*]
+if {[llength $spare_flops]} {
+  set spare_latencies {}
+  set unclocked 0
+  foreach pin [get_pins -of_objects $spare_flops -filter "name == CLK"] {
+    set latency [pin_latency $pin]
+    if {[llength $latency]} {
+      lappend spare_latencies [list [lindex $latency 1] [get_full_name $pin]]
+    } else {
+      incr unclocked
+    }
+  }
+  puts ""
+  puts [format "Spare flops: %d clock pins, %d without a clock" [llength $spare_flops] $unclocked]
+  if {[llength $spare_latencies]} {
+    set spare_latencies [lsort -real -index 0 $spare_latencies]
+    set clk_mean [dict get $means clk]
+    set values [lmap entry $spare_latencies {lindex $entry 0}]
+    puts [format "  %.3f to %.3f ns, mean %.3f (%+.0f to %+.0f ps from the clk mean), not judged" \
+      [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [expr {1000.0 * ([lindex $values 0] - $clk_mean)}] [expr {1000.0 * ([lindex $values end] - $clk_mean)}]]
+    foreach entry [concat [lrange $spare_latencies 0 1] [lrange $spare_latencies end-1 end]] {
+      puts [format "  %7.3f ns  %s" {*}$entry]
+    }
+  }
+}
+
 # Verdicts
 puts ""
 foreach verdict $verdicts {

@@ -88,14 +88,17 @@ UNITS = [
 RESET_UNIT = ("reset synchronizers", "#000000")
 CLOCK_UNIT = ("clock tree and gates", "#848482")
 TOP_UNIT = ("top-level buffers, glue", "#c2b280")
+SPARE_UNIT = ("spare cells", "#ff0000")
 SPARE_COLOURS = ["#f99379", "#dcd300", "#654522", "#604e97", "#f6a600", "#b3446c"]
 
-legend_units = [(label, colour) for label, colour, _ in UNITS] + [RESET_UNIT, CLOCK_UNIT, TOP_UNIT]
+legend_units = [(label, colour) for label, colour, _ in UNITS] + [RESET_UNIT, CLOCK_UNIT, TOP_UNIT, SPARE_UNIT]
 unit_index = {label: index for index, (label, _) in enumerate(legend_units)}
 spare_colours = itertools.cycle(SPARE_COLOURS)
 
 
 def unit_of(name, clock):
+    if name.startswith("spare_"):
+        return SPARE_UNIT[0]
     if clock or re.match(r"u_\w+_gate/", name):
         return CLOCK_UNIT[0]
     if re.search(r"(^|/)u_\w*reset_sync/", name):
@@ -137,7 +140,8 @@ columns = 3
 legend_row = 22
 unit_count = numpy.bincount(cell_units, minlength=len(legend_units))
 legend_entries = [(label, colour) for index, (label, colour) in enumerate(legend_units) if unit_count[index]]
-legend_rows = math.ceil((len(legend_entries) + 4) / columns)
+has_spares = any(name.startswith("spare_") for name, _, _ in cells)
+legend_rows = math.ceil((len(legend_entries) + 4 + has_spares) / columns)
 legend_height = pixel(legend_rows * legend_row - 8)
 frame = pya.DBox(die_x0 - pixel(margin), die_y0 - pixel(margin) - legend_height,
                  die_x1 + pixel(margin), die_y1 + pixel(margin))
@@ -238,6 +242,19 @@ for name, (x0, y0, x1, y1) in regions:
     fence_shapes.insert(pya.DBox(x0, y0, x1, y1))
 fence_names = sorted({re.sub(r"\d+$", "N", name) for name, _ in regions})
 
+# Spare groups, each framed a little wider than its cells so that it shows
+spare_shapes = layer("spare", None, "#ff0000", 2, solid=False)
+spare_boxes = {}
+for name, _, (x0, y0, x1, y1) in cells:
+    match = re.match(r"spare_(gate_)?([a-z]+\d+(_\d+|[sn])?|eco)", name)
+    if not match:
+        continue
+    group = match.group(2)
+    box = spare_boxes.get(group, (x0, y0, x1, y1))
+    spare_boxes[group] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+for x0, y0, x1, y1 in spare_boxes.values():
+    spare_shapes.insert(pya.DBox(x0 - pixel(3), y0 - pixel(3), x1 + pixel(3), y1 + pixel(3)))
+
 # Pins
 # Every pin gets a mark outside the die edge that it touches, and each edge
 # lists its port groups (bus index and AXI signal name dropped).
@@ -288,6 +305,8 @@ swatch = pixel(14)
 entries = [(label, layer(("unit", label), colour, colour)) for label, colour in legend_entries]
 entries.append(("line-buffer macro", macro_shapes))
 entries.append((f"fence ({', '.join(fence_names)})" if fence_names else "fence (none)", fence_shapes))
+if spare_boxes:
+    entries.append((f"spare cell group ({len(spare_boxes)})", spare_shapes))
 entries.append(("input pin", input_shapes))
 entries.append(("output pin", output_shapes))
 for position, (label, shapes) in enumerate(entries):
