@@ -62,6 +62,8 @@ file                       contents
                            (``flow/eco_revb.tcl``, ``flow/eco_antenna.tcl``
                            and ``flow/eco_common.tcl``), its GDS and the
                            channel check
+``spare_map.py``           maps an exported patch onto the spare cell types
+                           and proves it (see Spare map below)
 =========================  ===================================================
 
 Make targets
@@ -363,3 +365,139 @@ mutants on the patched copy. In run r16 they gave 24 of 24 gate-level runs,
 ``make model-check`` is not run on the copy, because its case check
 compares with the revision A cases.
 
+Metal-only layout (release 1.3)
+-------------------------------
+
+From release 1.3 the layout of ``rdn``'s revision B is a metal-only change of
+revision A's final database, so that revision B can be made on wafers that
+were started as revision A. Every cell, place, tap, fill cell, the clock
+tree, the power grid and the pins stay, and only met1 to met4 and the vias
+between them change. The level setting ``RDN_REVB_METAL = 1`` selects this
+flow in ``layout.mk``. The derivative's revision B keeps the cell-adding ECO
+above and its finishing scripts, which are unchanged.
+
+Revision A holds spare cells for it (floorplan note, spare cells). Every
+spare input is on its group's tie low, every spare output on a one-pin net
+whose contact and met1 pad the flow draws before detailed routing
+(``flow/spare_stubs.tcl``), so that a used spare gets no new mcon.
+
+The ECO runs in three OpenROAD sessions.
+
+1. ``flow/eco_metal.tcl`` finds the changed endpoints and their revision B
+   cones as the cell-adding ECO does, with the same reuse of revision A
+   nets (the shared procedures are in ``flow/eco_logic.tcl``). The gates of
+   the cones that revision A lacks are written as a module
+   (``eco/patch.v`` in the ECO folder), mapped onto the spare types by
+   ``eco/spare_map.py`` and proved equivalent there. Each mapped cell takes
+   the free spare of its type nearest the region's centre, in the region or
+   the macro channels only. The tap rule of the cell-adding ECO then puts
+   far drivers' new loads behind spare buffers (``buf_2`` and ``buf_16`` at
+   the channel point nearest the driver, ``buf_8`` in the region). The old
+   decode gates that nothing reads any more stay in place: their inputs go
+   to the nearest spare tie and each output keeps its revision A contact and
+   a met1 pad on a one-pin net of its own. Every pin whose net changes must
+   have a revision A contact, or the session stops. It writes the edited
+   database, the list of nets to route and ``eco_record.txt``.
+2. ``flow/eco_metal_route.tcl`` writes a DEF and routes the listed nets in a
+   scratch session read from it (``flow/eco_metal_scratch.tcl``), with every
+   other net, the clock nets included, turned into special wiring so that
+   the router cannot move it. Each pin of a listed net is held to its
+   revision A contact by mcon blockages with a hole at that contact. Only
+   the new wires are copied back into the database, and
+   ``flow/eco_metal_check.tcl`` fails on an unrouted net, a held wire, cell
+   or port that changed, or a change on li1, mcon, via4 or met5. It writes
+   the shapes added and removed per layer (``shapes.rpt``).
+3. ``flow/eco_metal_finish.tcl`` checks the antennas of the routed nets,
+   extracts the result and fails unless the changed endpoints meet setup
+   and hold at both corners and no pin of a routed net is over 0.5 ns of
+   slew at ss. It writes the final database, DEF and netlist.
+
+The channel check (``revb-eco-cells``) runs with ``--metal-only`` for
+``rdn``: it fails on any cell added, removed, resized or moved, and on any
+cell whose connections changed outside the ECO region and the channels.
+
+Spare map
+---------
+
+From release 1.3 revision B is a metal-only change, so every gate that the
+ECO adds must be a spare cell that revision A already holds. The spare logic
+types are ``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``,
+``mux2_1`` and ``xor2_1``. Buffers of drive 2 to 16 serve long nets and
+``conb_1`` gives constants. All are ``sky130_fd_sc_hd`` cells.
+
+We get from the gates of the cell-adding ECO to spare types in two steps.
+The proc ``eco_patch_export`` in ``flow/eco_patch_export.tcl`` writes a list
+of instances of an OpenROAD session (or of another database's block) as one
+Verilog module. A net that no gate of the list drives becomes an input, and
+a net that anything outside the list reads (a cell, a register or a port)
+becomes an output. Net names are written as in the flow's netlists.
+``eco/spare_map.py`` then maps that module onto the spare types with Yosys
+and ABC, proves the result equivalent to it, and writes the same module with
+the same ports::
+
+    python3 eco/spare_map.py --work DIR PATCH.v MODULE MAPPED.v
+    python3 eco/spare_map.py --check --work DIR PATCH.v MODULE MAPPED.v
+
+The cell functions are read from the PDK's typical Liberty. ABC gets a copy,
+written into the work folder, that holds only the spare logic cells and
+``buf_2``, each with an area of 1. A spare costs one slot whatever its size,
+so ABC's area recovery then minimizes the cell count. The buffer is there
+because ABC's mappers stop without one. Two ABC scripts are run, an area
+script (``&nf -R 1000`` and then ``mfs3 -ae``) and Yosys's own delay script
+(``&nf``), and the result with fewer cells is kept, the area script's on a
+tie. The proof is a SAT miter of the patch and the mapped module on the
+Liberty functions. The script exits with status 1 when the proof fails, when
+the result holds a cell outside the spare types, when its ports differ from
+the patch's, or when an output only copies another port. With ``--check``
+it proves and counts a mapped module without mapping, for example after a
+hand edit.
+
+==================================  ============================================
+line printed                        contents
+==================================  ============================================
+``patch: TYPE N``                   cells of the patch by type, then
+                                    ``patch: total N``
+``abc SCRIPT: N``                   cells after each ABC script, then
+                                    ``abc kept: SCRIPT``
+``proof: equivalent, N outputs``    the proof passed (``proof: FAIL`` if not)
+``spare map: TYPE N``               every spare type, zeros included, then
+                                    ``spare map: total N``
+==================================  ============================================
+
+``scripts/eco_spare_map_revb.tcl`` takes the 30 copied gates
+(``u_linebuf/u_xbar/eco_<n>``, without the tap and receiving buffers) from a
+revision B database of the cell-adding ECO, exports them and maps them::
+
+    RDN_REVB_ODB=build/revb/final.odb RDN_SPARE_WORK=DIR \
+      openroad -exit -no_init -threads 4 scripts/eco_spare_map_revb.tcl
+
+On release 1.2's revision B database the patch has 16 inputs and 5 outputs,
+which are the D inputs of ``bank_read_en[2]`` to ``bank_read_en[5]`` and
+``substitute_select[1]``. The area script gave 30 cells and the delay script
+32, and the proof passed. The last column is the stock that the ECO region,
+the channel beside banks 3 and 5 and the channel mouths must hold together,
+twice the mapped count.
+
+=========  ===================================  ===========  ===========
+function   copied gates                         spare map    spares
+=========  ===================================  ===========  ===========
+NAND2      9 ``nand2_1``, 1 ``nand2_2``         13           26
+NAND3      5 ``nand3_1``                        0            0
+NOR2       1 ``nor2_1``, 4 ``nor2_2``           6            12
+INV        1 ``inv_1``, 2 ``inv_2``             2            4
+AOI21      4 ``a21oi_2``                        6            12
+AOI31      1 ``a31oi_4``                        0            0
+OAI21      2 ``o21ai_4``                        2            4
+MUX2                                            1            2
+total      30                                   30           60
+=========  ===================================  ===========  ===========
+
+Note that the ECO's sizing pass had given ``eco_589``, ``eco_807`` and
+``eco_808`` drive 4 for slew, and every spare logic cell has drive 2 or
+less. The nets that these spares drive must therefore be checked for slew
+once they are routed, and given a spare buffer where they are over.
+
+With one ``nand2_2`` of the mapped module changed to a ``nor2_2`` by hand,
+``--check`` failed the proof with exit status 1 and printed the inputs of a
+counterexample. Changed to a ``nand2_1``, it failed on the cell type before
+the proof.
