@@ -43,6 +43,87 @@ K clocks. Demosaic can stall it for up to 16 beats with no loss. A longer
 stall ends the current line with ``tlast``, drops the rest of the frame, and
 sets ``STATUS.OVERFLOW``. Output resumes at the next frame.
 
+Register bus
+------------
+
+The register file takes and drives the AXI4-Lite ports on ``axil_clk``,
+which is ``clk`` with every second pulse removed, so a bus transfer has two
+``clk`` cycles (24.24 ns). The budgets are 12.1 ns input delay and 11.0 ns
+output delay, and 0 ns for hold, counted from the register file's mean
+clock arrival.
+
+The hand-off Liberty views time these ports against ``clk``. OpenROAD's
+``write_timing_model`` gives arcs only against a clock that is defined at a
+port, and ``axil_clk`` is defined at the clock gate's output, so the views
+are written with the register file on ``clk`` through its gate. Release
+1.2's views (run r49) were written before this and have no arc on the bus,
+so a chip that uses them times the bus from the budgets above. Views written
+by the current hand-off script carry these arcs:
+
+=====================================  =========  =======================================
+ports                                  count      arcs
+=====================================  =========  =======================================
+inputs that reach a register           35         ``setup_rising`` and ``hold_rising``
+outputs driven by a register           24         ``rising_edge`` (clock to output)
+``axil_rst_n``                         1          ``setup_rising``, as on ``rst_n``
+inputs with no load                    22         none (``s_axil_awaddr[1:0]``,
+                                                  ``s_axil_araddr[1:0]``,
+                                                  ``s_axil_wstrb[3:2]``,
+                                                  ``s_axil_wdata[31:16]``)
+tied outputs                           17         none (``s_axil_bresp``,
+                                                  ``s_axil_rresp`` and 13 bits of
+                                                  ``s_axil_rdata[31:16]``)
+=====================================  =========  =======================================
+
+An arc against ``clk`` counts from every ``clk`` edge, but the register
+file acts only at every second one, where ``axil_clk_en`` has opened its
+gate, and the bus master runs on the same divided phase (see Clocks). The
+chip therefore gives the bus paths two ``clk`` cycles for setup and checks
+hold at the launch edge. With the block placed as ``u_rdn``, for example:
+
+::
+
+  set rdn_bus_inputs [get_pins {u_rdn/s_axil_awaddr* u_rdn/s_axil_awvalid
+    u_rdn/s_axil_wdata* u_rdn/s_axil_wstrb* u_rdn/s_axil_wvalid u_rdn/s_axil_bready
+    u_rdn/s_axil_araddr* u_rdn/s_axil_arvalid u_rdn/s_axil_rready}]
+  set rdn_bus_outputs [get_pins {u_rdn/s_axil_awready u_rdn/s_axil_wready
+    u_rdn/s_axil_bresp* u_rdn/s_axil_bvalid u_rdn/s_axil_arready
+    u_rdn/s_axil_rdata* u_rdn/s_axil_rresp* u_rdn/s_axil_rvalid}]
+  set_multicycle_path 2 -setup -end -to $rdn_bus_inputs
+  set_multicycle_path 1 -hold -end -to $rdn_bus_inputs
+  set_multicycle_path 2 -setup -start -through $rdn_bus_outputs
+  set_multicycle_path 1 -hold -start -through $rdn_bus_outputs
+
+The exception holds because every register that captures a bus input or
+drives a bus output is clocked by ``axil_clk`` alone.
+``scripts/check_bus_clock.tcl`` checks this on a layout and fails on any bus
+path to or from a register on ``clk`` and on any path from a bus input to an
+output. On run r49's database it found 177 register pins behind the 35
+inputs and 22 registers in front of the 24 outputs, all on ``axil_clk``.
+
+The views carry no on-chip variation, because ``write_timing_model`` sets
+the derates aside, and their clock-to-output arcs are late values only. The
+worst slack at the budgets above, computed from the views' arcs and taken
+from sign-off, on run r49's database:
+
+======  ==================  ==================  ==================  ==================
+corner  inputs, setup       inputs, hold        outputs, setup      outputs, hold
+        (views, sign-off)   (views, sign-off)   (views, sign-off)   (views, sign-off)
+======  ==================  ==================  ==================  ==================
+ss      5.918, 5.477 ns     1.876, 1.613 ns     10.888, 10.818 ns   0.951, 0.867 ns
+tt      8.776, 8.538 ns     0.950, 0.807 ns     11.846, 11.845 ns   0.458, 0.417 ns
+ff      9.839, 9.683 ns     0.591, 0.497 ns     12.201, 12.193 ns   0.274, 0.248 ns
+======  ==================  ==================  ==================  ==================
+
+Port by port the views read 0.28 to 0.44 ns more setup slack and 0.26 to
+0.33 ns more hold slack than sign-off at the inputs at ss, about the 5%
+derate on the data path and on both clock paths, less the reconvergence
+pessimism that sign-off removes. At the outputs setup agrees within -0.04
+to +0.15 ns. The outputs' hold figure rests on the late clock to output and
+reads up to 0.91 ns too high at ss, so the chip should take hold at the bus
+master from the 0 ns budget, which sign-off meets with at least 0.248 ns at
+ff.
+
 Software
 --------
 
@@ -61,26 +142,39 @@ The block is a rectangle with its pins on the north, west and east edges and
 none on the south edge, which faces the pad ring. Signals use met1 to met4.
 The power grid is on met4 and met5 and is joined from the top level on met5.
 The floorplan document gives the outline, pin order and macro placement.
+These are the same in releases 1.0, 1.1 and 1.2.
 
-The clock tree inside the block is balanced, so every register and macro
-sees ``clk`` at a mean of 5.74 ns after the pin at ss 1.60 V 100 C, 3.17 ns
-at tt and 2.10 ns at ff (runs r16 to r18), and ``axil_clk`` up to 42 ps before it. The
-port budgets count from that mean arrival, so the chip's clock tree should
-reach ``clk`` early by the same amount, or the top-level timing must read
-the block's timing model, which includes it. ``axil_clk_en`` is timed at
-the register file's clock gate, 6.0 ns after ``clk`` at the pin, against
-that same mean arrival.
+Clock tree of release 1.2, the current release. The clock is a trunk
+(floorplan note, clock trunk of release 1.2). The registers see ``clk`` at a
+mean of 4.422 ns after the pin at ss 1.60 V 100 C, 2.438 ns at tt and 1.606
+ns at ff, the macro clock pins see it 4.081 to 4.537 ns after the pin at ss,
+and the port skew is 0.173 ns (run r49). ``axil_clk``
+arrives 14 ps before that mean at ss and 23 ps before it at tt and ff
+(sign-off's timing of run r49's hand-off).
 
-Supplies. The block has two supplies, ``VDD`` and ``VSS`` at 1.8 V
-nominal, and the macros' ``vccd1`` and ``vssd1`` are joined to them inside.
-The supply pins are the met5 straps, 1.6 um wide at a pitch of 27.2 um per
-net, about 67 for each net across the whole block. The chip's grid must
-reach every strap, because the block's own met4 straps only join them to
+Clock tree of releases 1.0 and 1.1. The clock tree is balanced, so every
+register and macro sees ``clk`` at a mean of 5.738 ns after the pin at ss,
+3.174 ns at tt and 2.101 ns at ff, the port skew is 0.215 ns, and
+``axil_clk`` arrives up to 42 ps before that mean (runs r16 to r18, with the
+figures of run r45, which rebuilt the same database byte for byte). Release
+1.1 changed only the compact derivative.
+
+In every release the port budgets count from the release's own mean
+arrival. The chip's clock tree should therefore reach ``clk`` early by that
+amount, or the top-level timing must read the release's timing model, which
+includes it. ``axil_clk_en`` is timed at the register file's clock gate,
+6.0 ns after ``clk`` at the pin, against the same mean arrival.
+
+Supplies. In every release the block has two supplies, ``VDD`` and ``VSS``
+at 1.8 V nominal, and the macros' ``vccd1`` and ``vssd1`` are joined to them
+inside. The supply pins are the met5 straps, 1.6 um wide at a pitch of 27.2
+um per net, about 67 for each net across the whole block. The chip's grid
+must reach every strap, because the block's own met4 straps only join them to
 the rows (floorplan note, power grid).
 
-Fill. Filler cells are in the GDS, metal fill is not, and the chip assembly
-must add it, because the platform streams the block's fill to the wrong
-layers.
+Fill. In every release filler cells are in the GDS and metal fill is not.
+The chip assembly must add it, because the platform streams the block's fill
+to the wrong layers.
 
 Revisions
 ---------

@@ -21,10 +21,12 @@ read_db $::env(RDN_ODB)
 read_spef $::env(RDN_SPEF)
 
 # Timing model against the functional constraints
-# The SDC's driving cells are taken off, because the top's own drivers time
-# the ports, and write_timing_model would count them into every arc.
+# The views' SDC has the register file on clk, so that the register bus gets
+# arcs too. The SDC's driving cells are taken off, because the top's own
+# drivers time the ports, and write_timing_model would count them into every
+# arc.
 set ::clock_tree_built 1
-source $::env(RDN_ROOT)/flow/constraints/rdn_func.sdc
+source $::env(RDN_ROOT)/flow/constraints/rdn_views.sdc
 set_drive 0 [all_inputs]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name rdn_$corner $views/rdn_$corner.lib

@@ -135,17 +135,23 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--old-name", default="old")
     parser.add_argument("--new-name", default="new")
+    parser.add_argument("--added", action="store_true",
+                        help="list arcs that only the new view has instead of failing on them")
     arguments = parser.parse_args()
     old = read_view(arguments.old)
     new = read_view(arguments.new)
     if set(old) != set(new):
         fail(f"ports differ: {sorted(set(old) ^ set(new))}")
     rows = []
+    added = []
     for port in sorted(old):
         arcs = set(old[port]["arcs"]) | set(new[port]["arcs"])
         for arc in sorted(arcs):
             before = old[port]["arcs"].get(arc)
             after = new[port]["arcs"].get(arc)
+            if before is None and after is not None and arguments.added:
+                added.append((port, arc, after))
+                continue
             if before is None or after is None:
                 fail(f"arc {arc[1]} from {arc[0]} of {port} is in one view only")
             rows.append((port, arc, before, after))
@@ -162,7 +168,12 @@ def main():
     print(f"{'ports':14} {'direction':9} {'arc':18} {'count':>5} {'change min':>10} {'change max':>10}")
     for (name, direction, label), changes in sorted(summary.items()):
         print(f"{name:14} {direction:9} {label:18} {len(changes):5d} {min(changes):+10.3f} {max(changes):+10.3f}")
-    print(f"compare liberty: {len(rows)} arcs compared")
+    if added:
+        print()
+        print(f"arcs in the {arguments.new_name} view only:")
+        for port, (related, kind), after in added:
+            print(f"{port:24} {related + ' ' + kind:26} {after:9.3f}")
+    print(f"compare liberty: {len(rows)} arcs compared, {len(added)} added")
 
 
 if __name__ == "__main__":

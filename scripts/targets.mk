@@ -3,7 +3,7 @@
 # OPENROAD and the bench variables.
 
 TARGETS_DIR := $(BUILD)/targets
-TARGET_CHECKS := target-outline target-pins target-latency target-ir target-clocks
+TARGET_CHECKS := target-outline target-pins target-latency target-ir target-clocks target-bus-clock
 
 .PHONY: targets floorplan-table $(TARGET_CHECKS)
 
@@ -55,6 +55,12 @@ target-clocks: $(STAMPS)/final.done
 	    | tee $(TARGETS_DIR)/clocks_$$corner.log || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
+
+# The register bus's registers on axil_clk alone, which the two-cycle bus
+# paths of the hand-off views' constraints rest on
+target-bus-clock: $(STAMPS)/final.done
+	mkdir -p $(TARGETS_DIR)
+	RDN_ODB=$(BUILD)/final.odb $(OPENROAD) $(ROOT)/scripts/check_bus_clock.tcl | tee $(TARGETS_DIR)/bus_clock.log
 
 # Macro and channel tables of the floorplan document, from the placed database
 floorplan-table: $(STAMPS)/place.done

@@ -1,0 +1,51 @@
+CI time of commit aed4e89
+=========================
+
+The README says that CI stays within 20 minutes, but no record had timed it
+since release 1.2 moved the steps that need no placement beside ``rdn``'s
+placement. We ran ``.ci/run`` twice on fresh clones of commit aed4e89, the
+head after release 1.2, each with ``build/`` linked to an empty folder. The
+environment was cleared to ``HOME``, ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``
+and ``PYTHON_EXE`` (``env -i``), and ``/usr/bin/time -v`` measured the
+whole run. NumPy and ``patch`` were already installed, so ``.ci/run`` went
+straight to ``make ci``. Both runs passed every step:
+
+::
+
+  === ci-place passed in 643 s
+  === ci-early passed in 101 s
+  ...
+  9 passed, 0 failed
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 12:47.81
+  Exit status: 0
+
+Both placements gave run r49's placed database (md5 3f848d88).
+
+=========================  ==========  ==========  ==========================
+step                       run 1 (s)   run 2 (s)   runs
+=========================  ==========  ==========  ==========================
+``ci-place``               643         696         in the foreground
+``ci-early``               101         103         after ``ci-place``
+``ci-floorplan``           5           4           after ``ci-early``
+``ci-scan``                18          19          after ``ci-floorplan``
+``ci-model``               2           2           beside the placement
+``ci-xprop``               11          12          beside the placement
+``ci-signoff``             92          111         beside the placement
+``ci-revb``                70          69          beside the placement
+``ci-compact-floorplan``   57          60          beside the placement
+whole run (wall clock)     767         822         12 min 48 s, 13 min 42 s
+=========================  ==========  ==========  ==========================
+
+The four foreground steps set the time, and the five steps beside them
+finish within the first five minutes. Most of it is the placement of
+``rdn``, which runs on one thread: global placement took 423 and 435 s,
+resizing 61 and 70 s, detailed placement 54 and 63 s, synthesis 26 and 31
+s, and the flow checks on the placed database in three modes 42 and 45 s.
+The early sign-off on the placed database is the next largest step.
+
+CI therefore takes about 13 to 14 minutes, 6 to 7 minutes under the aim.
+The machine (15 cores) was shared with other jobs in both runs. During run
+1, up to three OpenROAD sessions of our own at four threads ran as well.
+During run 2 the one-minute load average, sampled every 30 s, was 4.5 to
+15 (median 6.8). No run was made on an idle machine, and the time on a
+runner with fewer cores was not measured.
