@@ -8,7 +8,9 @@ plans, and the design's own hazards. A second review of the plan added the
 cases S1 to S5, S6 came up in the search for a mutant's test, C1 to C3
 cover the compact derivative (see the floorplan note of the derivative), and
 P1 to P3 the power recovery of release 1.2 (floorplan note, clock trunk of
-release 1.2). Each row
+release 1.2), and M1 to M5 the spare cells and the metal-only revision B of
+release 1.3 (floorplan note, spare cells; ECO notes, metal-only layout).
+Each row
 gives the failing case, its severity, the fix now in the specification, and
 the test or run that covers it. Test names are bench runs (``+test=...``) or
 project scripts.
@@ -254,3 +256,58 @@ project scripts.
        levels signed off again; run r49, release 1.2's clean ``make
        signoff``: the same four checksums (revision B 2b15b174) and both
        derivative levels signed off
+   * - M1
+     - A used spare output needs a new mcon, so revision B changes more
+       than met1 to met4.
+     - high
+     - Every spare output gets the router's contact at its access point and
+       a met1 pad before detailed routing, as the special wiring of a
+       one-pin net, and blockages keep other wires off it until the last
+       routing round. ``rdn_revb``'s ``[frozen]`` holds li1, mcon, via4 and
+       met5. The metal-only routing gives each changed pin its revision A
+       contact as a met1 block pin and puts the contact back in the splice.
+     - run r50 (trials 50a to 50g; on trial 50g's routed database the
+       ECO's own check found li1, mcon, via4 and met5 unchanged, 557
+       contacts kept on 532 pins); sign-off ``frozen`` of the metal-only
+       ``rdn_revb`` not yet run
+   * - M2
+     - Layer hops alone cannot fix this ECO's antenna violations.
+     - high
+     - Every unchanged net, clock nets included, is held as special wiring
+       while the changed nets are routed, so no held wire moves. Spare
+       diodes stand in every group. The finishing session checks the
+       routed nets' antennas and fails on a violation left.
+     - run r50 (trial 50g: 53,543 held nets unchanged by the check of
+       ``flow/eco_metal_check.tcl``, the far tap's long net given a spare
+       diode at its receiving buffer, no antenna violation left); layer
+       hops and further diode rounds are not written, and sign-off
+       ``antenna`` of the metal-only ``rdn_revb`` not yet run
+   * - M3
+     - No spare stands where the ECO's far-driver taps belong.
+     - high
+     - A mouth group with two ``buf_16`` and a ``buf_2`` stands at the
+       band-edge mouth of every channel, and the floorplan check holds the
+       ECO area's stock to twice the mapped need.
+     - CI floorplan check (``spare stock``, ``spare places``); run r50: the
+       trial ECO's far tap took a ``buf_2`` and a ``buf_16`` 18.6 and 14.9
+       um from the tap point at the bus channel's north mouth
+   * - M4
+     - One shared spare gate breaks the channel rule and the power margin.
+     - medium
+     - The ECO region's flops have a gate of their own in the region, the
+       band's four gates at channel mouths. Each gate's enable is the Q of
+       the spare flop of its own group, D tied low, so it closes at the
+       first edge; tied straight low, STA took the gated clock for a
+       constant and left the spare flops' scan successors unconstrained.
+     - run r50 (trials 50b to 50d: tree power 50.8 mW against 51.3 for run
+       r49's tree, estimate; own clock check with the spare flops' clock
+       pins reported); open: four band gates move out of their channels in
+       the clock stage; sign-off ``power`` not yet run
+   * - M5
+     - Spare flops with tied scan enables break every chain.
+     - medium
+     - Each spare flop has only D tied and its scan enable on ``scan_en``,
+       and the spares are made before the chains are stitched, never at a
+       chain's end.
+     - CI floorplan check (``spare flops``); run r50; the scan shift test
+       of the released netlists not yet run

@@ -394,16 +394,23 @@ The ECO runs in three OpenROAD sessions.
    far drivers' new loads behind spare buffers (``buf_2`` and ``buf_16`` at
    the channel point nearest the driver, ``buf_8`` in the region). The old
    decode gates that nothing reads any more stay in place: their inputs go
-   to the nearest spare tie and each output keeps its revision A contact and
-   a met1 pad on a one-pin net of its own. Every pin whose net changes must
-   have a revision A contact, or the session stops. It writes the edited
-   database, the list of nets to route and ``eco_record.txt``.
+   to the nearest spare tie and each output keeps its revision A contact on
+   a one-pin net, with the contact and a piece of the old wire as the
+   special wiring of a net of its own. The far tap's long net gets a spare
+   diode beside its receiving buffer, and a mapped net with two loads or
+   more that spans over 30 um is driven by a spare ``buf_4``, since every
+   spare gate has drive 2. Every pin whose net changes must have a
+   revision A contact, or the session stops. It writes the edited database,
+   the list of nets to route and ``eco_record.txt``.
 2. ``flow/eco_metal_route.tcl`` writes a DEF and routes the listed nets in a
    scratch session read from it (``flow/eco_metal_scratch.tcl``), with every
    other net, the clock nets included, turned into special wiring so that
-   the router cannot move it. Each pin of a listed net is held to its
-   revision A contact by mcon blockages with a hole at that contact. Only
-   the new wires are copied back into the database, and
+   the router cannot move it. Each pin of a listed net leaves its net for
+   this session, and each of its revision A contacts becomes a block pin of
+   the net on met1, over the contact's own met1 enclosure, so the router
+   ends the wire exactly there. The router marks no pin in such a wire, so
+   the splice copies the new wires back and adds each contact
+   (``L1M1_PR_MR``) and its cell pin as a path of their own. Then
    ``flow/eco_metal_check.tcl`` fails on an unrouted net, a held wire, cell
    or port that changed, or a change on li1, mcon, via4 or met5. It writes
    the shapes added and removed per layer (``shapes.rpt``).

@@ -276,7 +276,12 @@ proc find_contact {iterm net} {
     return $contacts($key)
   }
   set boxes [pin_boxes $iterm]
-  foreach point [net_contacts $net] {
+  set points [net_contacts $net]
+  set stub [$::block findNet [$net getName]_stub]
+  if {$stub ne "NULL"} {
+    lappend points {*}[net_contacts $stub]
+  }
+  foreach point $points {
     lassign $point x y
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -325,8 +330,9 @@ proc attach {iterm net} {
   lappend ::edited_cells [$inst getName]
 }
 
-# A pin left without a net keeps its contact as the special wiring of a net
-# of its own, as a spare output does in revision A. Its met1 is the piece of
+# A pin left without a net goes on a one-pin net and keeps its contact as
+# the special wiring of a net of its own, as a spare output does in
+# revision A. Its met1 is the piece of
 # the old wire within 0.25 um of the contact along the segment that reached
 # it, which stood there in revision A beside the same neighbours; without
 # such a segment it is a pad of the layer's minimum area.
@@ -347,13 +353,24 @@ proc stub {iterm old} {
   }
   set net [odb::dbNet_create $block eco_stub_[string map {/ _ \\ {} [ _ ] _} $key]]
   attach $iterm $net
-  $net setSpecial
-  set wire [odb::dbSWire_create $net FIXED]
+  set special [odb::dbNet_create $block [$net getName]_stub]
+  $special setSpecial
+  set wire [odb::dbSWire_create $special FIXED]
   odb::dbSBox_create $wire $contact_via $x $y NONE
   odb::dbSBox_create $wire [[[ord::get_db] getTech] findLayer met1] {*}$box COREWIRE
   lappend ::stub_nets [$net getName]
 }
 set stub_nets {}
+
+# A used spare output leaves its one-pin net, and the special net of its
+# stub goes too: the routed net puts the same contact back.
+proc drop_stub {net} {
+  set stub [$::block findNet [$net getName]_stub]
+  if {$stub ne "NULL"} {
+    odb::dbNet_destroy $stub
+  }
+  odb::dbNet_destroy $net
+}
 
 # Spares in place of the mapped cells
 # Cells take the spare of their type nearest the region's centre, and each
@@ -385,7 +402,7 @@ foreach cell $mapped {
     }
     set old [detach $iterm]
     if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
+      drop_stub $old
     }
     attach $iterm [mapped_net $net_name]
   }
@@ -434,8 +451,7 @@ proc spare_buffer {master x y input} {
   set output [mapped_net tap_[llength $::used_spares]]
   set old [detach [$inst findITerm A]]
   attach [$inst findITerm A] $input
-  set old [detach [$inst findITerm X]]
-  odb::dbNet_destroy $old
+  drop_stub [detach [$inst findITerm X]]
   attach [$inst findITerm X] $output
   note [format "  tap buffer: %s, %.1f um from its point" [$inst getName] [expr {$distance / double($::dbu)}]]
   return [list $output $distance]
@@ -477,6 +493,15 @@ foreach net_name [lsort -unique $changed_nets] {
     lassign [spare_buffer buf_16 $tap_x $tap_y $long_net] long_net distance
     lappend tap_distances [expr {$distance / double($dbu)}]
     lassign [spare_buffer buf_8 $region_x $region_y $long_net] load_net
+    # The long wire reaches the receiving buffer's gate on met3 and met4,
+    # which broke the antenna rule on trial 50g's routed database, so a
+    # spare diode beside that buffer joins it.
+    set receiver [[lindex [lmap iterm [$long_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set box [$receiver getBBox]
+    lassign [take_spare sky130_fd_sc_hd__diode_2 [$box xMin] [$box yMin]] distance diode
+    detach [$diode findITerm DIODE]
+    attach [$diode findITerm DIODE] $long_net
+    note [format "  tap diode: %s, %.1f um from %s" [$diode getName] [expr {$distance / double($dbu)}] [$receiver getName]]
   }
   foreach iterm $new_loads {
     detach $iterm
@@ -485,6 +510,47 @@ foreach net_name [lsort -unique $changed_nets] {
   incr taps
 }
 note "tap points: $taps, spare distances from the tap point [lmap d $tap_distances {format %.1f $d}] um"
+
+# Drive
+# Every spare gate has drive 2, and on trial 50g's routed database a
+# nor2_2 and an a21oi_2 that each drove four spares across the region and
+# the channel gave 0.67 and 0.71 ns of slew at ss, and a nor2_2 with two
+# loads 0.52 ns. A mapped net with two loads or more that spans over 30 um
+# is driven by a spare buf_4 beside its gate instead.
+set buffered 0
+dict for {name net} $new_nets {
+  set driver ""
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || [string match *buf* [[[$driver getInst] getMaster] getName]]} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < 30 * $dbu} continue
+  set box [[$driver getInst] getBBox]
+  lassign [take_spare sky130_fd_sc_hd__buf_4 [$box xMin] [$box yMin]] distance buffer
+  set output [mapped_net drive_[incr buffered]]
+  drop_stub [detach [$buffer findITerm X]]
+  attach [$buffer findITerm X] $output
+  foreach iterm $loads {
+    detach $iterm
+    attach $iterm $output
+  }
+  detach [$buffer findITerm A]
+  attach [$buffer findITerm A] $net
+  note [format "  drive buffer: %s on %s, %d loads over %.1f um, %.1f um from the gate" [$buffer getName] \
+    [$net getName] [llength $loads] [expr {$span / double($dbu)}] [expr {$distance / double($dbu)}]]
+}
+note "drive buffers: $buffered"
 
 # Old logic
 # A crossbar gate that nothing reads any more is left in place, with its
@@ -561,7 +627,7 @@ foreach name $disconnected {
 set route_nets {}
 foreach name [lsort -unique $changed_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {$net eq "NULL" || [$net isSpecial] || $name in $stub_nets} continue
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     find_contact $iterm $net

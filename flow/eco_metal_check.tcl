@@ -246,13 +246,16 @@ foreach layer $layers {
   set added($layer) 0
   set removed($layer) 0
 }
+# A mask holds shapes, not nets, so the boxes of every changed net are
+# counted together: a contact that passes from one net to another on the
+# same spot changes no mask.
 set names [lsort -unique [concat [lmap net [$base_block getNets] {$net getName}] $names]]
+set counts {}
 foreach name $names {
   set before [$base_block findNet $name]
   set after [$block findNet $name]
   if {$before ne "NULL" && $after ne "NULL" && [wire_data [$before getWire]] eq [wire_data [$after getWire]] \
       && [special_boxes $before] eq [special_boxes $after]} continue
-  set counts {}
   if {$before ne "NULL"} {
     foreach box [all_boxes $before] {
       dict incr counts $box -1
@@ -263,13 +266,13 @@ foreach name $names {
       dict incr counts $box
     }
   }
-  dict for {box count} $counts {
-    set layer [lindex $box 0]
-    if {$count > 0} {
-      incr added($layer) $count
-    } elseif {$count < 0} {
-      incr removed($layer) [expr {-$count}]
-    }
+}
+dict for {box count} $counts {
+  set layer [lindex $box 0]
+  if {$count > 0} {
+    incr added($layer) $count
+  } elseif {$count < 0} {
+    incr removed($layer) [expr {-$count}]
   }
 }
 

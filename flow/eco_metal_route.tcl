@@ -62,11 +62,16 @@ if {[info exists ::env(RDN_METAL_BASE)] && $::env(RDN_METAL_BASE) ne ""} {
       set base_net [$base_iterm getNet]
       if {$base_net eq "NULL"} continue
       set pin [pin_boxes $base_iterm]
-      # A spare's output contact is special wiring of its one-pin net
-      set shapes [lmap box [special_boxes $base_net] {
-        if {[lindex $box 1] eq "rect"} continue
-        lrange $box 1 4
-      }]
+      # A spare's output contact is special wiring of a net of its own,
+      # named after the output's one-pin net with _stub.
+      set shapes {}
+      foreach special [list $base_net [$base_block findNet [$base_net getName]_stub]] {
+        if {$special eq "NULL"} continue
+        lappend shapes {*}[lmap box [special_boxes $special] {
+          if {[lindex $box 1] eq "rect"} continue
+          lrange $box 1 4
+        }]
+      }
       if {[$base_net getWire] ne "NULL"} {
         lappend shapes {*}[wire_shapes [$base_net getWire]]
       }
@@ -133,51 +138,32 @@ proc via_shape {via} {
 }
 
 # Each block pin of the scratch session stands for a cell pin and its old
-# contact: the wire goes on on met1 from where it met the block pin to the
-# contact, down through L1M1_PR_MR and onto the pin.
-set contact_pins [dict create]
+# contact. The router ends its wires anywhere on the block pin's box, which
+# is the contact's own met1 enclosure, and marks no pin in the wire, so the
+# splice adds the contact (L1M1_PR_MR) and the cell pin as a path of their
+# own at the contact's centre.
+set net_contacts [dict create]
 set file [open $scratch/contacts.txt]
 foreach line [split [string trim [read $file]] "\n"] {
   if {$line eq ""} continue
   lassign $line bterm_name inst_name pin_name x y
-  dict set contact_pins $bterm_name [list $inst_name $pin_name $x $y]
+  set bterm [$scratch_block findBTerm $bterm_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "block pin $bterm_name of the scratch session is missing"
+  }
+  dict lappend net_contacts [[$bterm getNet] getName] [list $inst_name $pin_name $x $y]
 }
 close $file
 
-proc contact_steps {steps} {
-  set kept {}
-  set added {}
-  set last {}
-  set type ROUTED
-  foreach step $steps {
-    lassign $step kind first second
-    switch -- $kind {
-      path {
-        set type $second
-      }
-      point {
-        set last [lrange $step 1 2]
-      }
-      bterm {
-        if {![dict exists $::contact_pins $first]} {
-          error "block pin $first of the scratch session is no pin contact"
-        }
-        lassign [dict get $::contact_pins $first] inst_name pin_name x y
-        lassign $last last_x last_y
-        lappend added [list path met1 $type] [list point $last_x $last_y]
-        if {$last_x != $x} {
-          lappend added [list point $x $last_y]
-        }
-        if {$last_y != $y} {
-          lappend added [list point $x $y]
-        }
-        lappend added [list techvia L1M1_PR_MR] [list iterm $inst_name $pin_name]
-        continue
-      }
-    }
-    lappend kept $step
+proc contact_steps {name steps} {
+  if {![dict exists $::net_contacts $name]} {
+    return $steps
   }
-  return [concat $kept $added]
+  foreach contact [dict get $::net_contacts $name] {
+    lassign $contact inst_name pin_name x y
+    lappend steps [list path met1 ROUTED] [list point $x $y] [list techvia L1M1_PR_MR] [list iterm $inst_name $pin_name]
+  }
+  return $steps
 }
 
 foreach name $changed {
@@ -201,7 +187,7 @@ foreach name $changed {
       error "net $name uses via $via_name of the scratch session, which the database lacks or defines otherwise"
     }
   }
-  set wire [encode_wire [$block findNet $name] [contact_steps $steps]]
+  set wire [encode_wire [$block findNet $name] [contact_steps $name $steps]]
   set copied [wire_shapes $wire]
   foreach shape [wire_shapes [$routed getWire]] {
     if {$shape ni $copied} {

@@ -96,20 +96,26 @@ if {[file exists $scratch/pin_vias.txt]} {
 set met1 [[$block getTech] findLayer met1]
 set contacts [open $scratch/contacts.txt w]
 set seen {}
+set pin_nets {}
 foreach entry $pin_vias {
   lassign $entry inst_name pin_name kind via_name x y
   if {$kind ne "techvia" || $via_name ne "L1M1_PR_MR"} {
     error "pin via $entry is no L1M1_PR_MR contact"
   }
-  if {[dict exists $seen $inst_name/$pin_name]} continue
-  dict set seen $inst_name/$pin_name 1
+  if {[dict exists $seen $inst_name/$pin_name/$x/$y]} continue
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    error "pin $inst_name/$pin_name of a changed net has no net in the scratch session"
+  if {[dict exists $pin_nets $inst_name/$pin_name]} {
+    set net [dict get $pin_nets $inst_name/$pin_name]
+  } else {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "pin $inst_name/$pin_name of a changed net has no net in the scratch session"
+    }
+    dict set pin_nets $inst_name/$pin_name $net
+    $iterm disconnect
   }
+  dict set seen $inst_name/$pin_name/$x/$y 1
   set name eco_contact_[dict size $seen]
-  $iterm disconnect
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
@@ -118,7 +124,7 @@ foreach entry $pin_vias {
   puts $contacts [list $name $inst_name $pin_name $x $y]
 }
 close $contacts
-puts "pin contacts kept: [dict size $seen]"
+puts "pin contacts kept: [dict size $seen] on [dict size $pin_nets] pins"
 
 # Global routing
 source $::env(RDN_ROOT)/flow/route.tcl

@@ -4,7 +4,7 @@
 set block [ord::get_db_block]
 set stubs {}
 foreach net [$block getNets] {
-  if {![string match spare_* [$net getName]] || ![$net isSpecial]} continue
+  if {![string match spare_*_stub [$net getName]] || ![$net isSpecial]} continue
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {

@@ -1,16 +1,21 @@
-# Before detailed routing, with the spare cells' output stubs
+# After global routing, with the spare cells' output stubs
 
-source $::env(RDN_ROOT)/flow/place.tcl
+source $::env(RDN_ROOT)/flow/antenna.tcl
 
 # Output stubs
 # A spare output reads nothing in revision A, so the router would give it no
 # contact, and using the spare in a metal-only revision would add one. Each
 # such pin gets the router's own contact (L1M1_PR_MR) at its preferred
-# access point and a met1 pad of the layer's minimum area, as special wiring
-# of its one-pin net, so that revision B can reach it on met1. The router
-# ran straight through such special wiring (trial 50d), so each stub also
-# gets blockages on met1 and mcon, which flow/spare_blockages.tcl takes out
-# after the last routing round.
+# access point and a met1 pad of the layer's minimum area, so that revision
+# B can reach it on met1. The shapes are the special wiring of a net of
+# their own (the output's net name with _stub), since the detailed router
+# crashed in its antenna rounds on a special net with a cell pin (trial
+# 50f). Each stub
+# also gets blockages on met1 and mcon, which flow/spare_blockages.tcl takes
+# out after the last routing round. The stubs are made here, in the
+# global-route session, because pin access loads the design into the
+# detailed router, which in the detailed-route session then kept that copy
+# and routed through every stub made after it (trials 50d and 50e).
 pin_access
 
 set block [ord::get_db_block]
@@ -22,7 +27,7 @@ set pad_x 185
 set pad_y 115
 set stubs 0
 foreach net [$block getNets] {
-  if {![string match spare_* [$net getName]]} continue
+  if {![string match spare_* [$net getName]] || [$net isSpecial]} continue
   set iterms [$net getITerms]
   if {[llength $iterms] != 1 || [llength [$net getBTerms]]} continue
   set iterm [lindex $iterms 0]
@@ -49,8 +54,9 @@ foreach net [$block getNets] {
   if {!$on_pin} {
     error "the access point of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is off its pin"
   }
-  $net setSpecial
-  set wire [odb::dbSWire_create $net FIXED]
+  set stub [odb::dbNet_create $block [$net getName]_stub]
+  $stub setSpecial
+  set wire [odb::dbSWire_create $stub FIXED]
   odb::dbSBox_create $wire $contact $x $y NONE
   odb::dbSBox_create $wire $met1 [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}] COREWIRE
   odb::dbObstruction_create $block $met1 [expr {$x - $pad_x}] [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]

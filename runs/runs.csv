@@ -64,3 +64,6 @@ r49,63e7c30,final (rdn; clean checkout of four levels; release 1.2),0.405,0,0.16
 r49,63e7c30,final (rdn_revb; clean checkout of four levels; release 1.2),0.406,0,0.162,0,0,465313,r49_clean_checkout_release_1_2.rst
 r49,63e7c30,final (rdn_compact; clean checkout of four levels),0.349,0,0.144,0,0,455914,r49_clean_checkout_release_1_2.rst
 r49,63e7c30,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.144,0,0,456176,r49_clean_checkout_release_1_2.rst
+r50,6d3ceed,clock tree (rdn trial 50d with spare cells; estimate from placement),0.186,0,0.196,,,,r50_spare_cell_trials.rst
+r50,6d3ceed,detailed route (rdn trial 50g with spare cells),,,,0,0,,r50_spare_cell_trials.rst
+r50,6d3ceed,metal-only ECO (rdn_revb on trial 50g's routed database; changed endpoints),3.829,0,0.986,,0,,r50_spare_cell_trials.rst

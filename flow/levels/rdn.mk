@@ -17,9 +17,10 @@ RDN_SPARE_GATES = spare_gate_eco $(addprefix spare_gate_,$(RDN_SPARE_GATE_MOUTHS
 # twice each count in the ECO region, the channel and the mouths.
 export RDN_SPARE_NEED = nand2_2 13 nor2_2 6 inv_2 2 a21oi_2 6 o21ai_2 2 mux2_1 1 buf_2 1 buf_4 6 buf_8 5 buf_16 1
 
-# Routing: the spare outputs' contacts and met1 pads ahead of the router,
-# with blockages that keep it off them until the post-route ECO's last round
-export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/spare_stubs.tcl
+# Routing: the spare outputs' contacts and met1 pads after global routing,
+# with blockages that keep the detailed router off them until the
+# post-route ECO's last round
+export POST_GLOBAL_ROUTE_TCL = $(ROOT)/flow/spare_stubs.tcl
 export RDN_ECO_LAST_TCL = $(ROOT)/flow/spare_blockages.tcl
 
 # Clock tree: the macro branches and unit gates off the root tree, the

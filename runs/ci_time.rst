@@ -1,5 +1,5 @@
-CI time of commit aed4e89
-=========================
+CI time
+=======
 
 The README says that CI stays within 20 minutes, but no record had timed it
 since release 1.2 moved the steps that need no placement beside ``rdn``'s
@@ -49,3 +49,14 @@ The machine (15 cores) was shared with other jobs in both runs. During run
 During run 2 the one-minute load average, sampled every 30 s, was 4.5 to
 15 (median 6.8). No run was made on an idle machine, and the time on a
 runner with fewer cores was not measured.
+
+Spare cells (commit 6d3ceed)
+----------------------------
+
+With the spare cells of release 1.3, ``rdn``'s placement makes 1,038 more
+cells and the floorplan check judges them. One run of ``.ci/run`` on a
+fresh clone of commit 6d3ceed, cleared the same way, passed every step in
+13 min 1 s (``ci-place`` 657 s, ``ci-early`` 101 s, ``ci-floorplan`` 5 s,
+``ci-scan`` 17 s; beside them ``ci-signoff`` 106 s, ``ci-revb`` 67 s,
+``ci-compact-floorplan`` 57 s). A trial of revision A's detailed routing
+ran at eight threads on the same machine during it.

@@ -13,6 +13,8 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![rdn of release 1.2, routed with its clock trunk, run r49](runs/layout.png)
 
+![rdn with the spare cells of release 1.3, routed, trial 50g of run r50](runs/layout_r50.png)
+
 ![compact derivative, routed, run r45](runs/layout_compact.png)
 
 A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
@@ -22,6 +24,22 @@ are in `flow/levels/rdn_compact.mk` and its floorplan in
 doc/floorplan_compact.rst.
 
 ## Status
+
+**Release 1.3** (spare cells in `rdn`'s base layers and a metal-only
+revision B; release notes 1.3) is **in progress and not released**. Its
+flow is complete. The trials of run r50 (runs/r50_spare_cell_trials.rst,
+picture runs/layout_r50.png with the spare groups framed) built revision A
+with its 1,038 spare cells to a routed database with no router marker
+(trial 50g; at the tree stage setup +0.186 ns at ss, hold +0.196 ns at ff,
+the own clock check passing at ss, tt and ff, power 50.8 mW of standard
+cells against 51.3 mW for release 1.2's tree, estimates), and ran the
+metal-only revision B on that routed database: 51 spares used, 87 nets
+rerouted, li1, mcon, via4 and met5 unchanged, met1 to met4 and via to via3
+changed, no antenna violation, changed endpoints at +3.829 ns setup (ss)
+and +0.986 ns hold (ff). No sign-off of release 1.3 has run and no clean
+`make signoff` of it, so releases 1.2 and 1.1 below remain the signed-off
+state. The figures of 1.3 come from trials in folders of their own at
+commit 6d3ceed and the script changes after it that this landing commits.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
@@ -236,6 +254,11 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
+| release 1.3 not built clean | no `make signoff` and no sign-off of release 1.3 have run; trials of run r50 only | seven trials of revision A (50a to 50g) were needed before the spares routed cleanly; the last one's post-route ECO rounds were still running at this landing |
+| spare gates move in the clock stage | `spare_gate_mouth1s` went from (738.3, 443.4) to (414.9, 859.5) um between placement and the tree (trial 50d), three other band gates moved too; the ECO region's gate stayed in the region | not found yet; the unpacker's gate, also named in `RDN_TRUNK_KEEP`, moves the same way; a band gate outside the channels breaks design review M4 for its flops |
+| antenna repair of the metal-only ECO | the far tap gets a spare diode beside its receiving buffer; the finishing session fails on any violation left; layer hops and further diode rounds are not written | no violation was left on trial 50g's ECO |
+| metal-only revision B not signed off | on trial 50g's routed database the ECO's own check found li1, mcon, via4 and met5 unchanged and 53,543 held nets unchanged; sign-off's `frozen`, `equiv`, DRC, LVS and power of `rdn_revb` have not run | revision A's final database of release 1.3 was not ready before this landing |
+| power margin of release 1.3 | not measured by sign-off; tree-stage estimate 50.8 mW against 51.3 mW for release 1.2's tree | the spare gates close at the first clock edge, so only their clock inputs and leakage cost power |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
 | release bars | `signoff run --release` fails `mutants` at every level, every other check passing: 24 of 30 with the main testbench alone, bar 26 (runs/release_r17.rst for release 1.0; runs/release_r45.rst for all four levels of 1.1; runs/release_r49.rst for all four levels of 1.2) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10; the testbench is locked for releases 1.1 and 1.2 |
@@ -262,7 +285,7 @@ NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes |
+| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed with the spare cells (runs/ci_time.rst) |
 | `make signoff` | every level from a clean checkout, the two outlines side by side (each writes `build/signoff_LEVEL.log`): the flow to GDS with the post-route ECO, `signoff run signoff/LEVEL.toml`, the own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/LEVEL_revb.toml`, its channel check and its scan shift |
 | `make LEVEL=rdn_compact TARGET` | any target below on the compact derivative, in `build/rdn_compact` (revision B in `build/rdn_compact_revb`); without `LEVEL` the target works on `rdn` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each runs again only when the content of its inputs changes |
