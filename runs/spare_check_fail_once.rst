@@ -94,18 +94,17 @@ gave ``FAIL: spare settings (RDN_SPARE_NEED is "nand2_2 13 nor2_2")`` and
 ``FAIL: spare stock (no mapped need)``, and with ``RDN_SPARE_NEED="buf_16
 12"`` it gave ``FAIL: spare stock (buf_16 22, need twice 12)``.
 
-Enable flops
+Gate enables
 ------------
 
-Each spare clock gate later got an enable flop (``spare_gate_<name>_hold``,
-D on the group's tie low, Q on the gate's enable), because a gate enable
-tied straight low made the gated clock a constant in STA. The check was
-extended to follow the enable back through placement's buffers to that
-flop. On the placed database of trial 50c (``/var/cache`` folder of that
-trial, the spare cells with enable flops) it gives 22 passed. A copy with
+Each spare clock gate later took its enable from the Q of the spare flop of
+its own group (D on the group's tie low), because an enable tied straight
+low made the gated clock a constant in STA. The check was changed to
+follow the enable back through placement's buffers to that flop. On the
+placed database of trials 50d to 50g it gives 22 passed. A copy with
 ``spare_gate_eco/GATE`` moved onto ``spare_eco0_low`` gave ``FAIL: spare
-ties (spare_gate_eco/GATE is on spare_eco0_low, not its hold flop's Q)``,
-21 passed and exit status 1.
+ties (spare_gate_eco/GATE is on spare_eco0_low, not the Q of
+spare_eco0_sdfxtp_1_0)``, 21 passed and exit status 1.
 
 Other levels and stages
 -----------------------
