@@ -209,7 +209,12 @@ counts shapes over all changed nets together); a pin with two revision A
 contacts kept only one (each contact is now a block pin of its own); two
 mapped nets of four spare loads each reached 0.67 and 0.71 ns of slew and
 one of two loads 0.52 ns (the drive buffers above); and the far tap's long
-wire broke the antenna rule at its receiving buffer (the diode above).
+wire broke the antenna rule at its receiving buffer (the diode above). The
+last two stopped the finishing session, which is how its slew and antenna
+checks were seen to fail: ``Error: eco_metal_finish.tcl, 119 10 pins of
+routed nets over 0.5 ns of slew`` and ``Error: eco_metal_finish.tcl, 113 1
+routed nets break the antenna rule``. Its check of the changed endpoints'
+slack has not been seen to fail.
 
 Not run or not judged
 ---------------------
