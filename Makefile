@@ -74,7 +74,7 @@ endef
 # A level's own hook scripts join the hash of the stage that runs them, and
 # its settings file that of the floorplan.
 PLACE_HOOKS := PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL RDN_SPARE_TCL
-CTS_HOOKS := POST_CTS_TCL
+CTS_HOOKS := PRE_CTS_TCL POST_CTS_TCL
 ROUTE_HOOKS := PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 ECO_HOOKS := RDN_ECO_FINISH_TCL RDN_ECO_LAST_TCL
 level_hooks = $(foreach name,$(1),$(if $(filter $(name),$(LEVEL_NAMES)),$($(name))))

@@ -301,8 +301,10 @@ project scripts.
        constant and left the spare flops' scan successors unconstrained.
      - run r50 (trials 50b to 50d: tree power 50.8 mW against 51.3 for run
        r49's tree, estimate; own clock check with the spare flops' clock
-       pins reported); open: four band gates move out of their channels in
-       the clock stage; sign-off ``power`` not yet run
+       pins reported); the tree builder moved four band gates out of their
+       channels in trial 50d, and the gates are now held FIRM before the
+       tree (checked on the tree command alone); sign-off ``power`` not
+       yet run
    * - M5
      - Spare flops with tied scan enables break every chain.
      - medium

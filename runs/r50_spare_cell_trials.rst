@@ -228,6 +228,12 @@ Not run or not judged
   went from (738.3, 443.4) to (414.9, 859.5) um, into the band, and three
   of the other four moved as well (the ECO region's gate stayed in the
   region). The unpacker's gate, which ``RDN_TRUNK_KEEP`` also names, moved
-  from (1,346.9, 1,278.4) to (744.3, 1,229.4) um. The step that moves them
-  has not been found. A used spare flop behind a gate in the band would
-  need that gate's enable rewired outside the ECO area (design review M4).
+  from (1,346.9, 1,278.4) to (744.3, 1,229.4) um. ``clock_tree_synthesis``
+  moves them: run alone on 50d's placed database with the flow's tree
+  arguments, it took ``spare_gate_mouth1s`` to (421.1, 858.1) um and the
+  unpacker's gate to (745.5, 1,226.7) um, and with the spare gates set FIRM
+  before it, ``spare_gate_mouth1s`` stayed at (738.3, 443.4) um.
+  ``flow/spare_gates.tcl`` (the level's ``PRE_CTS_TCL``) now does that; no
+  whole trial has run with it. A used spare flop behind a gate in the band
+  would otherwise need that gate's enable rewired outside the ECO area
+  (design review M4).

@@ -25,8 +25,9 @@ export RDN_ECO_LAST_TCL = $(ROOT)/flow/spare_blockages.tcl
 
 # Clock tree: the macro branches and unit gates off the root tree, the
 # unpacker's gate kept where placement put it, beside its enable's logic,
-# and the spare gates where they were made, which set no target for the
-# macros
+# and the spare gates held where they were made (FIRM, since the tree
+# builder moves clock gates), which set no target for the macros
+export PRE_CTS_TCL = $(ROOT)/flow/spare_gates.tcl
 export POST_CTS_TCL = $(ROOT)/flow/clock_trunk.tcl
 export RDN_TRUNK_KEEP = u_unpack_gate/u_cell $(RDN_SPARE_GATES)
 export RDN_TRUNK_IGNORE = spare_gate_*

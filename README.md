@@ -255,8 +255,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 | item | figure (run) | cause |
 |---|---|---|
 | release 1.3 not built clean | no `make signoff` and no sign-off of release 1.3 have run; trials of run r50 only | seven trials of revision A (50a to 50g) were needed before the spares routed cleanly; the last one's post-route ECO rounds were still running at this landing |
-| spare gates move in the clock stage | `spare_gate_mouth1s` went from (738.3, 443.4) to (414.9, 859.5) um between placement and the tree (trial 50d), three other band gates moved too; the ECO region's gate stayed in the region | not found yet; the unpacker's gate, also named in `RDN_TRUNK_KEEP`, moves the same way; a band gate outside the channels breaks design review M4 for its flops |
-| antenna repair of the metal-only ECO | the far tap gets a spare diode beside its receiving buffer; the finishing session fails on any violation left; layer hops and further diode rounds are not written | no violation was left on trial 50g's ECO |
+| spare gates move in the clock stage | `spare_gate_mouth1s` went from (738.3, 443.4) to (414.9, 859.5) um between placement and the tree (trial 50d), three other band gates moved too; the ECO region's gate stayed in the region | the tree builder (`clock_tree_synthesis`) moves clock gates toward their sinks, the unpacker's gate too; run on trial 50d's placed database alone it moved that gate to (421.1, 858.1) um, and with the gate FIRM it left it in place. `flow/spare_gates.tcl` now holds the spare gates FIRM before the tree, not yet in a whole run |
 | metal-only revision B not signed off | on trial 50g's routed database the ECO's own check found li1, mcon, via4 and met5 unchanged and 53,543 held nets unchanged; sign-off's `frozen`, `equiv`, DRC, LVS and power of `rdn_revb` have not run | revision A's final database of release 1.3 was not ready before this landing |
 | power margin of release 1.3 | not measured by sign-off; tree-stage estimate 50.8 mW against 51.3 mW for release 1.2's tree | the spare gates close at the first clock edge, so only their clock inputs and leakage cost power |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
