@@ -268,8 +268,9 @@ project scripts.
        contact as a met1 block pin and puts the contact back in the splice.
      - run r50 (trials 50a to 50g; on trial 50g's routed database the
        ECO's own check found li1, mcon, via4 and met5 unchanged, 557
-       contacts kept on 532 pins); sign-off ``frozen`` of the metal-only
-       ``rdn_revb`` not yet run
+       contacts kept on 532 pins); sign-off ``frozen`` with li1, mcon, via4
+       and met5 held passed on trial 50g's final database (11 of 11
+       items); not yet in a release run
    * - M2
      - Layer hops alone cannot fix this ECO's antenna violations.
      - high

@@ -19,8 +19,8 @@ Release 1.3 is not released. Its flow is complete, and the trials of run
 r50 (runs/r50_spare_cell_trials.rst) built revision A with spares to a
 routed database with no router marker and ran the metal-only revision B on
 it (51 spares used, 87 nets rerouted, held layers unchanged, no antenna
-violation, changed endpoints +3.829 ns setup at ss and +0.986 ns hold at
-ff). Neither sign-off nor a clean ``make signoff`` of release 1.3 has run
+violation, changed endpoints +3.795 ns setup at ss and +0.991 ns hold at
+ff, sign-off's ``frozen`` passing on trial 50g's final database). Neither sign-off nor a clean ``make signoff`` of release 1.3 has run
 yet, so no level of 1.3 is signed off; releases 1.2 (``rdn``, ``rdn_revb``)
 and 1.1 (the derivative) stand. In trial 50d the derivative's clock-stage
 database came out equal to run r45's (``4_cts.odb`` e182680b) with the
@@ -58,23 +58,25 @@ Masks that revision B changes
 -----------------------------
 
 From the ECO's own record of the shapes that it wrote (``shapes.rpt`` of
-``flow/eco_metal_route.tcl``), on the routed database of trial 50g of run
-r50: revision B changes met1, via, met2, via2, met3, via3 and met4, and
-leaves li1, mcon, via4 and met5 as revision A has them, with every cell,
-fill cell and port in place. These are the figures of a trial; the release
-run must confirm them with sign-off's ``frozen``.
+``flow/eco_metal_route.tcl``), for ``make revb-layout`` on the final
+database of trial 50g of run r50: revision B changes the masks of met1,
+via, met2, via2, met3, via3 and met4, and leaves li1, mcon, via4 and met5 as
+revision A has them, with every cell, fill cell and port in place.
+Sign-off's ``frozen`` passed on that pair (11 of 11 items, no cell added,
+removed, resized or moved). These are the figures of a trial; the release
+run must confirm them.
 
 =======  =====  =======
 layer    added  removed
 =======  =====  =======
 li1      0      0
 mcon     0      0
-met1     1,416  918
-via      374    267
-met2     760    586
-via2     66     70
-met3     132    154
-via3     8      16
+met1     1,384  933
+via      370    281
+met2     752    600
+via2     64     70
+met3     127    155
+via3     9      16
 met4     18     26
 via4     0      0
 met5     0      0

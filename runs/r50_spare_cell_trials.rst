@@ -216,13 +216,72 @@ routed nets over 0.5 ns of slew`` and ``Error: eco_metal_finish.tcl, 113 1
 routed nets break the antenna rule``. Its check of the changed endpoints'
 slack has not been seen to fail.
 
+Revision A of trial 50g, final
+------------------------------
+
+Trial 50g's post-route ECO rounds finished at 22:19 (8 threads), and
+``flow/spare_blockages.tcl`` took out the 1,746 stub blockages after the
+hold round. On sign-off's extraction the second setup round ended at +0.436
+ns at ss and the hold round at +0.108 ns at ff (the rounds' own reports;
+release 1.2's sign-off: +0.405 and +0.162 ns). The own clock check on the
+final database, one corner a session:
+
+======  ===========  ==================  ================  ======
+corner  mean (ns)    control and scan    macro pins (ns)   result
+======  ===========  ==================  ================  ======
+ss      4.229        -199 ps             3.919 to 4.408    pass
+tt      2.379        -98 ps              2.198 to 2.483    pass
+ff      1.620        -64 ps              1.498 to 1.691    pass
+======  ===========  ==================  ================  ======
+
+The 40 spare flops all have a clock in STA. The mean insertion at ss is
+4.229 ns (release 1.2: 4.422 ns; the plan's aim about 4.0 ns).
+
+Metal-only revision B on trial 50g's final database
+---------------------------------------------------
+
+``make revb-layout`` in the trial folder ran the metal-only ECO on trial
+50g's ``final.odb`` and streamed its GDS: 5 changed endpoints, 51 spares
+used (30 mapped gates, 13 tap buffers, 7 drive buffers, 1 diode), 27
+crossbar gates disconnected, 87 nets rerouted with no router marker; the
+ECO's own check found 53,649 held nets and every held layer unchanged; no
+antenna violation; the changed endpoints meet setup by 3.795 ns at ss and
+hold by 0.991 ns at ff; no pin of a rerouted net over 0.5 ns of slew.
+Shapes that it wrote:
+
+=======  =====  =======
+layer    added  removed
+=======  =====  =======
+li1      0      0
+mcon     0      0
+met1     1,384  933
+via      370    281
+met2     752    600
+via2     64     70
+met3     127    155
+via3     9      16
+met4     18     26
+via4     0      0
+met5     0      0
+=======  =====  =======
+
+``make revb-eco-cells`` (``--metal-only``): PASS, cells added 0, removed 0,
+resized 0, moved 0; 91 cells with changed connections, 61 in the ECO region
+and 30 in the channels, none outside. ``signoff run signoff/rdn_revb.toml
+--only frozen,goals`` on the trial's databases: ``PASS frozen 11 of 11
+items passed``, with ``cells_added`` 0, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 3,141 (the
+ECO's own check counts 87 rerouted nets and every other net unchanged; the
+difference is not yet explained). ``goals`` failed in that partial run only
+because ``--only`` left out the checks that measure its other figures.
+
 Not run or not judged
 ---------------------
 
-- Revision A's post-route ECO rounds of trial 50g, its sign-off and own
-  checks, and the metal-only ECO on its final database (``make
-  revb-layout``) and their sign-off were still running when this record
-  was written.
+- A whole sign-off of trial 50g's revision A and revision B (only
+  ``frozen`` of revision B ran), and the own checks other than the clock
+  check and the channel check (scan shift, outline, pins, latency, IR, bus
+  clock), have not run.
 - The spare clock gates do not stay where they were made: between the
   placed database and the tree stage of trial 50d, ``spare_gate_mouth1s``
   went from (738.3, 443.4) to (414.9, 859.5) um, into the band, and three

@@ -67,3 +67,5 @@ r49,63e7c30,final (rdn_compact_revb; clean checkout of four levels),0.338,0,0.14
 r50,6d3ceed,clock tree (rdn trial 50d with spare cells; estimate from placement),0.186,0,0.196,,,,r50_spare_cell_trials.rst
 r50,6d3ceed,detailed route (rdn trial 50g with spare cells),,,,0,0,,r50_spare_cell_trials.rst
 r50,6d3ceed,metal-only ECO (rdn_revb on trial 50g's routed database; changed endpoints),3.829,0,0.986,,0,,r50_spare_cell_trials.rst
+r50,c955b4c,final (rdn trial 50g with spare cells; post-route ECO rounds' own reports),0.436,0,0.108,0,0,,r50_spare_cell_trials.rst
+r50,c955b4c,metal-only ECO (rdn_revb on trial 50g's final database; frozen passed),3.795,0,0.991,,0,,r50_spare_cell_trials.rst

@@ -27,19 +27,23 @@ doc/floorplan_compact.rst.
 
 **Release 1.3** (spare cells in `rdn`'s base layers and a metal-only
 revision B; release notes 1.3) is **in progress and not released**. Its
-flow is complete. The trials of run r50 (runs/r50_spare_cell_trials.rst,
+flow is complete. Trial 50g of run r50 (runs/r50_spare_cell_trials.rst,
 picture runs/layout_r50.png with the spare groups framed) built revision A
-with its 1,038 spare cells to a routed database with no router marker
-(trial 50g; at the tree stage setup +0.186 ns at ss, hold +0.196 ns at ff,
-the own clock check passing at ss, tt and ff, power 50.8 mW of standard
-cells against 51.3 mW for release 1.2's tree, estimates), and ran the
-metal-only revision B on that routed database: 51 spares used, 87 nets
-rerouted, li1, mcon, via4 and met5 unchanged, met1 to met4 and via to via3
-changed, no antenna violation, changed endpoints at +3.829 ns setup (ss)
-and +0.986 ns hold (ff). No sign-off of release 1.3 has run and no clean
-`make signoff` of it, so releases 1.2 and 1.1 below remain the signed-off
-state. The figures of 1.3 come from trials in folders of their own at
-commit 6d3ceed and the script changes after it that this landing commits.
+with its 1,038 spare cells to a final database: no router marker, the own
+clock check passing at ss, tt and ff (mean insertion 4.229 / 2.379 / 1.620
+ns, worst port register -199 ps at ss), setup +0.436 ns at ss and hold
++0.108 ns at ff in the post-route ECO's last rounds. `make revb-layout`
+then built the metal-only revision B on it: 51 spares used, 87 nets
+rerouted, no cell added, removed, resized or moved, met1 to met4 and via to
+via3 changed, li1, mcon, via4 and met5 unchanged, no antenna violation,
+changed endpoints +3.795 ns setup (ss) and +0.991 ns hold (ff). Sign-off's
+`frozen` passed on that pair (11 of 11) and the channel check passed (91
+cells with changed connections, none outside the ECO area). No whole
+sign-off and no clean `make signoff` of release 1.3 have run, so releases
+1.2 and 1.1 below remain the signed-off state. The figures of 1.3 come from
+trial folders with the scripts of commits 6d3ceed to c955b4c; commit
+244c666 then holds the spare gates FIRM before the tree, not yet in a whole
+run.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
@@ -256,7 +260,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 |---|---|---|
 | release 1.3 not built clean | no `make signoff` and no sign-off of release 1.3 have run; trials of run r50 only | seven trials of revision A (50a to 50g) were needed before the spares routed cleanly; the last one's post-route ECO rounds were still running at this landing |
 | spare gates move in the clock stage | `spare_gate_mouth1s` went from (738.3, 443.4) to (414.9, 859.5) um between placement and the tree (trial 50d), three other band gates moved too; the ECO region's gate stayed in the region | the tree builder (`clock_tree_synthesis`) moves clock gates toward their sinks, the unpacker's gate too; run on trial 50d's placed database alone it moved that gate to (421.1, 858.1) um, and with the gate FIRM it left it in place. `flow/spare_gates.tcl` now holds the spare gates FIRM before the tree, not yet in a whole run |
-| metal-only revision B not signed off | on trial 50g's routed database the ECO's own check found li1, mcon, via4 and met5 unchanged and 53,543 held nets unchanged; sign-off's `frozen`, `equiv`, DRC, LVS and power of `rdn_revb` have not run | revision A's final database of release 1.3 was not ready before this landing |
+| metal-only revision B not signed off | on trial 50g's final database sign-off's `frozen` passed (cells added, removed, resized and moved 0; `nets_rerouted` 3,141 against the ECO's own 87, not yet explained); `equiv`, DRC, LVS, antenna, slack and power of `rdn_revb` have not run | revision A's final database of release 1.3 was ready only at the end of this session |
 | power margin of release 1.3 | not measured by sign-off; tree-stage estimate 50.8 mW against 51.3 mW for release 1.2's tree | the spare gates close at the first clock edge, so only their clock inputs and leakage cost power |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
