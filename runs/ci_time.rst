@@ -60,3 +60,8 @@ fresh clone of commit 6d3ceed, cleared the same way, passed every step in
 ``ci-scan`` 17 s; beside them ``ci-signoff`` 106 s, ``ci-revb`` 67 s,
 ``ci-compact-floorplan`` 57 s). A trial of revision A's detailed routing
 ran at eight threads on the same machine during it.
+
+A second run, on a fresh clone of commit 3746595 (the spare gates' enables
+on their groups' flops and the other changes of run r50), passed every step
+in 12 min 36 s (``ci-place`` 632 s, ``ci-early`` 100 s, ``ci-floorplan`` 6
+s, ``ci-scan`` 17 s).

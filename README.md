@@ -288,7 +288,7 @@ NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed with the spare cells (runs/ci_time.rst) |
+| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed and 12 min 36 s of 3746595 with the spare cells (runs/ci_time.rst) |
 | `make signoff` | every level from a clean checkout, the two outlines side by side (each writes `build/signoff_LEVEL.log`): the flow to GDS with the post-route ECO, `signoff run signoff/LEVEL.toml`, the own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/LEVEL_revb.toml`, its channel check and its scan shift |
 | `make LEVEL=rdn_compact TARGET` | any target below on the compact derivative, in `build/rdn_compact` (revision B in `build/rdn_compact_revb`); without `LEVEL` the target works on `rdn` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each runs again only when the content of its inputs changes |
