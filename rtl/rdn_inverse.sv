@@ -1,6 +1,6 @@
 // Output stage. The level-1 partial result minus what shrinkage removed at
 // levels 2 and 3 is saturated to 12 bits, registered, and queued in a
-// 16-entry FIFO whose head is the m_axis register itself. When the FIFO is
+// 19-entry FIFO whose head is the m_axis register itself. When the FIFO is
 // nearly full we close the line with a forced tlast and drop beats until a
 // tuser beat finds room, so demosaic never joins two lines or two frames.
 module rdn_inverse (
@@ -20,7 +20,7 @@ module rdn_inverse (
   output logic               overflow_event
 );
 
-  localparam int QUEUE_DEPTH = 15;
+  localparam int QUEUE_DEPTH = 18;
 
   // sum and saturation
   logic signed [15:0] y1_wide;
@@ -59,10 +59,10 @@ module rdn_inverse (
     beat_pixel <= pixel;
   end
 
-  // FIFO admission. The m_axis register is one of the 16 entries, so at most
-  // 15 wait in the queue behind it. Room is counted from the registered level,
+  // FIFO admission. The m_axis register is one of the 19 entries, so at most
+  // 18 wait in the queue behind it. Room is counted from the registered level,
   // so a read in the same cycle does not free an entry for this beat.
-  logic [3:0]  queue_count;
+  logic [4:0]  queue_count;
   logic [4:0]  fifo_level;
   logic        room;
   logic        discarding;
@@ -70,8 +70,8 @@ module rdn_inverse (
   logic        overflow;
   logic [13:0] entry;
 
-  assign fifo_level = {4'd0, m_axis_tvalid} + {1'b0, queue_count};
-  assign room       = fifo_level <= 5'd14;
+  assign fifo_level = {4'd0, m_axis_tvalid} + queue_count;
+  assign room       = fifo_level <= 5'd17;
   assign overflow   = beat_valid & !discarding & !room;
   assign accept     = beat_valid & (!discarding | (beat_user & room));
   assign entry      = {beat_user, beat_last | overflow, beat_pixel};
@@ -91,15 +91,15 @@ module rdn_inverse (
 
   // queue behind the output register
   logic [13:0] queue [QUEUE_DEPTH];
-  logic [3:0]  read_pointer;
-  logic [3:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic [4:0]  write_pointer;
   logic        advance;
   logic        queue_empty;
   logic        push;
   logic        pop;
 
   assign advance     = !m_axis_tvalid | m_axis_tready;
-  assign queue_empty = queue_count == 4'd0;
+  assign queue_empty = queue_count == 5'd0;
   assign pop         = advance & !queue_empty;
   assign push        = accept & !(advance & queue_empty);
 
@@ -115,13 +115,13 @@ module rdn_inverse (
       queue_count   <= '0;
     end else begin
       if (pop)
-        read_pointer <= (read_pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
       if (push)
-        write_pointer <= (write_pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
       if (push & !pop)
-        queue_count <= queue_count + 4'd1;
+        queue_count <= queue_count + 5'd1;
       else if (pop & !push)
-        queue_count <= queue_count - 4'd1;
+        queue_count <= queue_count - 5'd1;
     end
   end
 

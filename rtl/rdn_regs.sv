@@ -87,11 +87,16 @@ module rdn_regs #(
   logic [31:0] byte_mask;
   logic [31:0] write_bits;
 
-  // The readies are also masked by the synchronized reset, because their
-  // flops can still be set in the first reset cycle and a handshake there
-  // would be lost when the reset lands.
-  assign s_axil_awready = write_ready & !axil_reset;
-  assign s_axil_wready  = write_ready & !axil_reset;
+  // The readies and both response valids are low whenever axil_rst_n is
+  // low, from the pin itself, because the synchronized reset reaches their
+  // flops two to three axil_clk edges late. The readies are also masked by
+  // the synchronized reset, which stays high for one edge after the pin
+  // rises, so no handshake is taken before every register has left reset.
+  logic write_response;
+
+  assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_bvalid  = write_response & axil_rst_n;
   assign s_axil_bresp   = 2'b00;
 
   assign write_fire = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
@@ -101,14 +106,14 @@ module rdn_regs #(
 
   always_ff @(posedge axil_clk) begin
     if (axil_reset) begin
-      write_ready   <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_ready    <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_ready <= s_axil_awvalid & s_axil_wvalid & !write_ready & !s_axil_bvalid;
+      write_ready <= s_axil_awvalid & s_axil_wvalid & !write_ready & !write_response;
       if (write_fire)
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
       else if (s_axil_bready)
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
     end
   end
 
@@ -154,11 +159,13 @@ module rdn_regs #(
 
   // read channel
   logic        read_ready;
+  logic        read_response;
   logic        read_fire;
   logic [31:0] status_word;
   logic [31:0] read_word;
 
-  assign s_axil_arready = read_ready & !axil_reset;
+  assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;
+  assign s_axil_rvalid  = read_response & axil_rst_n;
   assign s_axil_rresp   = 2'b00;
   assign read_fire      = s_axil_arready & s_axil_arvalid;
 
@@ -186,15 +193,15 @@ module rdn_regs #(
   always_ff @(posedge axil_clk) begin
     if (axil_reset) begin
       read_ready    <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axil_rdata  <= '0;
     end else begin
-      read_ready <= s_axil_arvalid & !read_ready & !s_axil_rvalid;
+      read_ready <= s_axil_arvalid & !read_ready & !read_response;
       if (read_fire) begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         s_axil_rdata  <= read_word;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

@@ -111,10 +111,13 @@ foreach port [get_ports -filter "direction == input" s_axil_*] {
 }
 set input_pins [dict size $register_pins]
 
-# Bus outputs: every startpoint the clock pin of an axil_clk register, or
-# a port that a tie cell holds
+# Bus outputs: every startpoint the clock pin of an axil_clk register, a
+# port that a tie cell holds, or axil_rst_n at the outputs that the pin
+# gates, whose own bound in the constraints takes the place of the bus
+# budget (reset_output_names of the functional SDC)
 set outputs 0
 set constant {}
+set reset_gated {}
 foreach port [get_ports -filter "direction == output" s_axil_*] {
   incr outputs
   set starts [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
@@ -126,6 +129,9 @@ foreach port [get_ports -filter "direction == output" s_axil_*] {
       if {[get_full_name $start] eq [get_full_name $port]
           && [sta::pin_sim_logic_value $start] in {0 1}} {
         lappend constant [get_full_name $port]
+      } elseif {[get_full_name $start] eq "axil_rst_n"
+          && [get_full_name $port] in $::reset_output_names} {
+        lappend reset_gated [get_full_name $port]
       } else {
         lappend faults "[get_full_name $port] is reached from the port [get_full_name $start]"
       }
@@ -142,8 +148,8 @@ foreach port [get_ports -filter "direction == output" s_axil_*] {
 
 puts [format "bus inputs: %d, %d without a load, %d register pins reached" \
   $inputs [llength $unloaded] $input_pins]
-puts [format "bus outputs: %d, %d tied, %d register clock pins behind them" \
-  $outputs [llength $constant] [expr {[dict size $register_pins] - $input_pins}]]
+puts [format "bus outputs: %d, %d tied, %d gated by axil_rst_n, %d register clock pins behind them" \
+  $outputs [llength $constant] [llength $reset_gated] [expr {[dict size $register_pins] - $input_pins}]]
 if {$inputs == 0 || $outputs == 0 || $input_pins == 0} {
   fail "no bus port or no bus register found"
 }

@@ -113,7 +113,27 @@ set_max_delay 12.12 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 # With test_mode open in the implementation flow, the reset ports also reach
 # the bus outputs through the synchronizer bypass, which only shift mode
-# uses. Those paths get the shift bound.
+# uses. Those paths get the shift bound, except at the outputs that the
+# pin gates directly, whose bound below holds in the flow too.
+set reset_output_names {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}
 if {[info exists ::flow_test_pins_free]} {
-  set_max_delay 40.0 -ignore_clock_latency -from $reset_ports -to [all_outputs]
+  set bypass_outputs {}
+  foreach port [all_outputs] {
+    if {[get_full_name $port] ni $reset_output_names} {
+      lappend bypass_outputs $port
+    }
+  }
+  set_max_delay 40.0 -ignore_clock_latency -from $reset_ports -to $bypass_outputs
 }
+
+# Bus outputs low in an AXI4-Lite reset
+# The readies and the response valids are low whenever axil_rst_n is low,
+# gated by the pin itself (AXI4-Lite: BVALID and RVALID low during a reset
+# that may begin asynchronously). These port-to-port paths have no clock
+# relationship, so they get a bound in place of the setup check: one
+# axil_clk period from the pin, counting the 11.0 ns output budget that the
+# bus master keeps, so the outputs are low at the master before the second
+# axil_clk edge after the fall, whatever the phase of the fall. Hold is
+# taken off with the other reset paths above.
+set reset_outputs [get_ports $reset_output_names]
+set_max_delay 24.24 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs
