@@ -45,8 +45,10 @@ project scripts.
        which the revision B mirror needs at row time H+4.
      - high
      - No group is written in flush lines 3 to 6 (see S4 for lines 1 and 2).
-     - bench ``edges`` (revision B case in the revision B bench); RTL
-       assertion that no group is written in flush lines 3 to 6
+     - bench ``edges`` (revision B case in the revision B bench); the
+       white-box bench's bank schedule check (``check_line``), which
+       counts every bank's writes in each row time against the access
+       schedule, in both revisions
    * - R4
      - Shadows and sticky bits on ``axil_clk`` miss a one-cycle core event on
        the other phase, in every frame.
@@ -80,7 +82,11 @@ project scripts.
        assumed.
      - low
      - Each bank has its own clock gate, open only while a port is selected.
-     - power and IR run of the workload (not yet run)
+     - sign-off ``power`` and ``ir`` at the workload, with each macro at
+       the configured 3 mW (estimates): runs r18 and r19 for release 1.0
+       (88.6 mW, 0.345 mV), run r45 for the derivative (79.4 mW, 0.344
+       mV) and runs r48 and r49 for release 1.2 (81.39 mW, 0.345 mV); the
+       white-box bench fails a bank clocked with neither port selected
    * - R9
      - The latency margin is 3 clocks, not 8, and an unstaggered schedule
        makes level 3 wait for an engine.
@@ -143,10 +149,14 @@ project scripts.
        frame). Found while looking for a test of mutant 11, which changes
        only that capture.
      - low
-     - Open. The specification does not say what pixels drained after
-       ``CTRL.ENABLE`` is cleared must carry. Until it does, no test can
-       expect a value, and mutant 11 survives.
-     - none
+     - Clearing ``CTRL.ENABLE`` abandons the frame at the ``clk`` edge
+       that takes the ``CTRL`` write. The output ends with the pixel whose
+       column came one clock earlier, a row cut short gets no ``tlast``
+       and its pixels are unspecified, and the next output beat is the
+       next frame's ``tuser`` beat (specification, configuration and
+       status).
+     - none, because no test can expect these pixels (mutant 11
+       survives)
    * - C1
      - A band sized by cell density alone (about 350 um at 5.0 mm2) has
        about 824 horizontal tracks after the flow's layer derating, against

@@ -31,12 +31,12 @@ Pixel links
 -----------
 
 The input link must deliver every line as 1,280 back-to-back beats with at
-least 16 idle clocks between lines, and vertical blanking of at least six
-line periods plus 45 clocks. ``s_axis_tready`` is high whenever the block is
-enabled and out of reset, so the defect-correction stage never sees back
-pressure in normal operation. ``LINE_PERIOD`` must be programmed to the
-sensor's line period (1,650 clocks for the planned timing), because the
-block times the last six output lines from it.
+least 16 idle clocks between lines, and vertical blanking at least as long
+as the specification's "Framing" section requires. ``s_axis_tready`` is high
+whenever the block is enabled and out of reset, so the defect-correction
+stage never sees back pressure in normal operation. ``LINE_PERIOD`` must be
+programmed to the sensor's line period (1,650 clocks for the planned
+timing), because the block times the last six output lines from it.
 
 The output link repeats the input timing with a lag of six line periods plus
 K clocks. Demosaic can stall it for up to 16 beats with no loss. A longer

@@ -78,8 +78,9 @@ Where requests meet:
 * A read and a write taken in the same cycle at the same address: the read
   returns the value before the write.
 * A write to a shadowed register and the ``tuser`` beat that starts a frame:
-  a write whose response was issued before that beat is taken by the frame.
-  Within the same ``axil_clk`` cycle the order is free.
+  a write whose handshake is at or before the ``clk`` edge after the one
+  that accepts the ``tuser`` beat is used by that frame, and a later one by
+  the next frame.
 * A clear of a status bit and an event that sets it in the same core cycle:
   the bit stays set.
 * An event and a read of ``STATUS`` in the same ``axil_clk`` cycle: the order
@@ -100,7 +101,11 @@ offset   name             bits    access        reset       description
                                                             early
 \                         4       W1C           0           OVERFLOW: output FIFO overflowed
 \                         8       RO            0           BUSY: a frame or its flush is in
-                                                            progress
+                                                            progress, set at the ``clk`` edge
+                                                            after the one that accepts the
+                                                            ``tuser`` beat and cleared 1,297
+                                                            clocks after flush line 6 starts
+                                                            (18 after its last column)
 0x08     ``FRAME_ROWS``   9:0     RW, shadow    960         rows per frame H, even, 8 to 960
 0x0C     ``LINE_PERIOD``  11:0    RW, shadow    1650        line period in clocks, 1,296 to
                                                             4,095; times the flush lines

@@ -284,13 +284,16 @@ so the output keeps its timing too.
 error bit     condition and what the block does
 ============  ===========================================================
 ``GAP``       ``tvalid`` low in a clock of a line. The column takes the
-              sample of the previous column.
+              sample of the previous column. A gap on column 1,279 also
+              sets ``TLAST``.
 ``TLAST``     ``tlast`` missing on column 1,279, or present on another
-              column. The line still ends after 1,280 clocks.
+              column. The line still ends after 1,280 clocks. An ignored
+              line is still checked for ``GAP`` and ``TLAST``.
 ``TUSER``     ``tuser`` on a beat that is not column 0, or on column 0
               before the frame's H rows have arrived (the block restarts at
-              row 0 with this line), or missing on the first line after a
-              complete frame (the line is ignored).
+              row 0 with this line), or missing on a line that starts while
+              no frame is taking rows, after reset, after a complete or
+              abandoned frame or during the flush (the line is ignored).
 ``BLANK``     a line with fewer than 16 idle clocks between the last
               column of the previous line and its first beat, whose
               results are then unspecified, or a ``tuser`` line during the
@@ -299,10 +302,10 @@ error bit     condition and what the block does
 ============  ===========================================================
 
 Flush. After the first beat of row H-1 at time t0, flush line f (1 to 6)
-starts at ``t0 + f * LINE_PERIOD`` and lasts 1,280 clocks. Vertical blanking
-must therefore be at least six line periods plus the latency K. The input
-line period must equal ``LINE_PERIOD`` for the last six output rows to keep
-the fixed offset.
+starts at ``t0 + f * LINE_PERIOD`` and lasts 1,280 clocks. Vertical
+blanking, from the last column of row H-1 to the next ``tuser`` beat, must be
+at least six line periods plus 45 clocks. The input line period must equal
+``LINE_PERIOD`` for the last six output rows to keep the fixed offset.
 
 Output
 ------
@@ -334,10 +337,16 @@ Configuration and status
 The register file runs on ``axil_clk``. ``FRAME_ROWS``, ``LINE_PERIOD`` and
 the eight noise registers are copied into core shadow registers by each
 ``tuser`` beat that starts a frame, so a write during a frame takes effect
-at the next frame. ``CTRL.ENABLE`` acts at once: clearing it drops
-``s_axis_tready``, returns the frame state to idle (the current frame is
-abandoned, with no flush), and lets the pipeline's contents drain to the
-output.
+at the next frame.
+
+Clearing ``CTRL.ENABLE`` drops ``s_axis_tready`` in the clock after the edge
+that takes the ``CTRL`` write. Setting it raises ``s_axis_tready`` one clock
+later, after the next edge. Clearing ENABLE also abandons the frame, with no
+flush, at the ``clk`` edge that takes the ``CTRL`` write. The beat accepted
+at that edge is dropped, the pipeline drains to the output, and the output
+ends with the pixel whose column came one clock earlier. A row cut short
+gets no ``tlast`` and its pixels are unspecified. The next beat on
+``m_axis`` is the next frame's ``tuser`` beat.
 
 Status bits are set in the core on ``clk``, so a one-clock event is never
 missed. Writing 1 to a status bit clears it. A register write lasts two core
@@ -367,7 +376,8 @@ release pass a two-stage synchronizer in its own domain, and every register
 is reset synchronously, so data that crosses between the two domains
 changes only on timed clock edges. In test mode (``test_mode`` high) the
 synchronizers are bypassed, so that scan capture controls the resets
-directly.
+directly. ``s_axis_tready`` then falls with ``rst_n`` and rises at the first
+``clk`` edge after ``rst_n`` rises.
 
 =================  ==============  =========================================
 reset              minimum low     what it clears
@@ -375,15 +385,16 @@ reset              minimum low     what it clears
 ``rst_n``          4 ``clk``       pipeline, line-buffer control, frame and
                    cycles          flush timing, output FIFO, shadow
                                    registers (to their reset values), status
-``axil_rst_n``     4 ``axil_clk``  register file (to reset values, so
-                   cycles (8       ``CTRL.ENABLE`` falls), AXI4-Lite
-                   ``clk``)        handshakes
+``axil_rst_n``     4 ``axil_clk``  register file other than ``STATUS`` (to
+                   cycles (8       reset values, so ``CTRL.ENABLE`` falls),
+                   ``clk``)        AXI4-Lite handshakes
 =================  ==============  =========================================
 
 A core reset alone leaves the register file and its bus running. Reads of
 ``STATUS`` return zero while it lasts. ``s_axis_tready`` falls within three
 ``clk`` cycles of ``rst_n`` falling and rises at the third ``clk`` edge after
-``rst_n`` rises (if ENABLE is set). An AXI4-Lite reset alone clears
+``rst_n`` rises (if ENABLE is set). An AXI4-Lite reset alone leaves
+``STATUS`` as it is, because the status bits are kept in the core. It clears
 ``CTRL.ENABLE``, so the core abandons its frame as described above, and the
 next frame starts after software sets ENABLE again. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` is low
