@@ -69,8 +69,10 @@ project scripts.
      - Dropping a beat under back pressure changes an offered beat, which
        AXI4-Stream forbids.
      - medium
-     - A 16-entry output FIFO holds each offered beat (overflow rule in S5).
-     - bench ``stalls`` with a protocol assertion
+     - A 19-entry output FIFO holds each offered beat, so a 16-clock stall
+       loses nothing (overflow rule in S5).
+     - bench ``stalls`` with a protocol assertion and a 16-clock stall in
+       mid line that must not overflow
    * - R7
      - Levels 2 and 3 use the pixel noise variance, so fine texture at level
        2 is erased.
@@ -123,8 +125,13 @@ project scripts.
        inside the other domain's setup window.
      - medium
      - Reset assertion and release are both synchronized, and every register
-       is reset synchronously.
-     - bench ``resets`` (each reset alone, in each cycle of a transfer)
+       is reset synchronously. Only the bus readies and response valids
+       also follow ``axil_rst_n`` at the pin, so that they are low
+       throughout an AXI4-Lite reset, and no register sees the pin.
+     - bench ``resets`` (each reset alone, in each cycle of a transfer, and
+       ``bvalid`` and ``rvalid`` low at every ``axil_clk`` edge while
+       ``axil_rst_n`` is low); unit bench of the register file (readies
+       and response valids low while the pin is low)
    * - S4
      - Writing nothing in flush lines loses a1 and y1 of the last two rows,
        which appear only in flush lines 1 and 2.

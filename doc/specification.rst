@@ -316,10 +316,13 @@ Output pixel (r, c) leaves on ``m_axis`` with ``tdata[11:0]`` the result and
 exactly 6 line periods plus K clocks after input pixel (r, c) was accepted,
 with K constant and at most 45.
 
-The output passes through a 16-entry FIFO, which holds each offered beat
+The output passes through a 19-entry FIFO, which holds each offered beat
 stable until ``m_axis_tready`` takes it and drains during horizontal
-blanking. The number of free entries is counted at the clock edge before a
-beat is offered to the FIFO (a read in the same cycle does not count).
+blanking. The ``m_axis`` register is one of the 19 entries, so a beat offered
+to an empty FIFO is visible on ``m_axis`` in the next clock. The number of
+free entries is counted at the clock edge before a beat is offered to the
+FIFO (a read in the same cycle does not count). A stall of ``m_axis_tready``
+for up to 16 clocks therefore loses nothing, and a stall of 17 overflows.
 
 * A beat is written when at least two entries are free.
 * A beat that finds fewer than two free entries (one is then always free)
@@ -398,8 +401,10 @@ A core reset alone leaves the register file and its bus running. Reads of
 ``CTRL.ENABLE``, so the core abandons its frame as described above, and the
 next frame starts after software sets ENABLE again. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` is low
-during a core reset, and ``awready``, ``wready`` and ``arready`` are low
-during an AXI4-Lite reset.
+during a core reset. ``awready``, ``wready``, ``arready``, ``bvalid`` and
+``rvalid`` are low whenever ``axil_rst_n`` is low, from its falling edge on,
+because the pin gates them directly, and the readies rise again only after
+the synchronized reset has been released.
 
 Micro-architecture
 ------------------

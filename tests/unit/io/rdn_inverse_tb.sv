@@ -2,10 +2,11 @@
 // Unit bench of the output stage against a cycle model of the FIFO rule
 module rdn_inverse_tb;
 
-  localparam int FIFO_ENTRIES = 16;
+  localparam int FIFO_ENTRIES = 19;
   localparam int LATENCY = 2;
   localparam int LINE_PIXELS = 24;
   localparam int FRAME_LINES = 6;
+  localparam int STALL_WITHOUT_LOSS = 16;
 
   logic clk = 1'b0;
 
@@ -93,12 +94,30 @@ module rdn_inverse_tb;
   endfunction
 
   // AXI4-Stream rule: an offered beat holds until it is taken
+  // The beats taken, the overflow events and the tready stalls are also
+  // counted here, apart from the model.
   logic        held_valid = 1'b0;
   logic [15:0] held_data;
   logic        held_user;
   logic        held_last;
+  int          taken_beats = 0;
+  int          overflow_events = 0;
+  int          stall_run = 0;
+  int          stall_longest = 0;
 
   always @(posedge clk) begin
+    if (!reset) begin
+      if (m_axis_tvalid && m_axis_tready)
+        taken_beats++;
+      if (overflow_event)
+        overflow_events++;
+      if (m_axis_tvalid && !m_axis_tready)
+        stall_run++;
+      else
+        stall_run = 0;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+    end
     if (checking && held_valid && !reset) begin
       if (!m_axis_tvalid)
         fail("tvalid fell before tready");
@@ -245,16 +264,22 @@ module rdn_inverse_tb;
 
   // tready patterns: 0 always high, 1 random with the given share high,
   // 2 stalls of 60 clocks, 3 stalls of 250 clocks that reach into the next
-  // frame
+  // frame, 4 high except for stall_left clocks set by the stimulus
   int ready_mode = 0;
   int ready_percent = 100;
+  int stall_left = 0;
 
   always @(posedge clk) begin
     case (ready_mode)
       0: m_axis_tready <= 1'b1;
       1: m_axis_tready <= $urandom_range(0, 99) < ready_percent;
       2: m_axis_tready <= cycle % 120 >= 60 || $urandom_range(0, 59) < 40;
-      default: m_axis_tready <= cycle % 400 >= 250;
+      3: m_axis_tready <= cycle % 400 >= 250;
+      default: begin
+        m_axis_tready <= stall_left == 0;
+        if (stall_left > 0)
+          stall_left--;
+      end
     endcase
   end
 
@@ -268,6 +293,55 @@ module rdn_inverse_tb;
     ready_mode = 0;
     repeat (40) @(posedge clk);
     ready_always = 1'b0;
+  endtask
+
+  // One frame at full rate with a single stall of tready early in the
+  // second line. Before the stall the FIFO holds only the beat on m_axis, so
+  // a stall of STALL_WITHOUT_LOSS clocks must lose nothing and one clock
+  // more must overflow at the first beat after it.
+  task automatic stall_in_line(int clocks);
+    int seen;
+    int frame_beats;
+    int taken_before;
+    int events_before;
+    int model_overflows_before;
+
+    frame_beats = LINE_PIXELS * FRAME_LINES;
+    ready_mode = 4;
+    repeat (2) @(posedge clk);
+    taken_before = taken_beats;
+    events_before = overflow_events;
+    model_overflows_before = overflows;
+    stall_longest = 0;
+    fork
+      send_frame(0);
+      begin
+        seen = 0;
+        while (seen < LINE_PIXELS + 2) begin
+          @(posedge clk);
+          if (in_valid)
+            seen++;
+        end
+        #1;
+        if (model_queue.size() != 1 || !m_axis_tvalid)
+          fail($sformatf("%0d beats in the FIFO before the stall, expected 1", model_queue.size()));
+        stall_left = clocks;
+      end
+    join
+    ready_mode = 0;
+    repeat (40) @(posedge clk);
+
+    $display("stall of %0d clocks in mid line: %0d of %0d beats out, overflow events %0d",
+             stall_longest, taken_beats - taken_before, frame_beats, overflow_events - events_before);
+    if (stall_longest != clocks)
+      fail($sformatf("tready stalled %0d clocks, expected %0d", stall_longest, clocks));
+    if (clocks <= STALL_WITHOUT_LOSS) begin
+      if (overflow_events != events_before || overflows != model_overflows_before || taken_beats - taken_before != frame_beats)
+        fail($sformatf("a stall of %0d clocks lost beats", clocks));
+    end else begin
+      if (overflow_events - events_before != 1 || overflows - model_overflows_before != 1 || taken_beats - taken_before >= frame_beats)
+        fail($sformatf("a stall of %0d clocks did not overflow once", clocks));
+    end
   endtask
 
   task automatic reset_pulse(int clocks);
@@ -303,6 +377,9 @@ module rdn_inverse_tb;
     run_frames(2, 0, 4, 0);
     run_frames(1, 20, 3, 10);
     run_frames(3, 0, 4, 0);
+    stall_in_line(STALL_WITHOUT_LOSS);
+    stall_in_line(STALL_WITHOUT_LOSS + 1);
+    run_frames(0, 100, 1, 0);
 
     // resets in mid-stream, and a beat in the first cycle after each
     for (int round = 0; round < 6; round++) begin

@@ -90,7 +90,9 @@ module rdn_regs_tb;
   // reference model
   // Every value below is the one in force before the current clk edge. The
   // model follows the interface description, including the exact cycle of
-  // each ready, so it checks the handshake timing as well as the data.
+  // each ready, so it checks the handshake timing as well as the data. The
+  // readies and both response valids are also low whenever the pin
+  // axil_rst_n is low, ahead of the synchronized reset.
   int          errors = 0;
   bit          checking = 1'b0;
   logic [1:0]  model_sync = 2'b00;
@@ -176,25 +178,33 @@ module rdn_regs_tb;
     logic        rvalid_before;
     logic        write_ready_before;
     logic        read_ready_before;
+    logic        write_ready_seen;
+    logic        read_ready_seen;
+    logic        bvalid_seen;
+    logic        rvalid_seen;
     logic [4:0]  clear_now;
     logic [4:0]  next_sticky;
     logic [31:0] word;
 
     bus_edge = axil_clk_en;
     bus_reset = !model_sync[1];
+    write_ready_seen = model_write_ready & !bus_reset & axil_rst_n;
+    read_ready_seen = model_read_ready & !bus_reset & axil_rst_n;
+    bvalid_seen = model_bvalid & axil_rst_n;
+    rvalid_seen = model_rvalid & axil_rst_n;
 
     // compare
     if (checking) begin
-      if (s_axil_awready !== (model_write_ready & !bus_reset))
-        fail($sformatf("awready %b, expected %b", s_axil_awready, model_write_ready & !bus_reset));
+      if (s_axil_awready !== write_ready_seen)
+        fail($sformatf("awready %b, expected %b", s_axil_awready, write_ready_seen));
       if (s_axil_wready !== s_axil_awready)
         fail("wready differs from awready");
-      if (s_axil_arready !== (model_read_ready & !bus_reset))
-        fail($sformatf("arready %b, expected %b", s_axil_arready, model_read_ready & !bus_reset));
-      if (s_axil_bvalid !== model_bvalid)
-        fail($sformatf("bvalid %b, expected %b", s_axil_bvalid, model_bvalid));
-      if (s_axil_rvalid !== model_rvalid)
-        fail($sformatf("rvalid %b, expected %b", s_axil_rvalid, model_rvalid));
+      if (s_axil_arready !== read_ready_seen)
+        fail($sformatf("arready %b, expected %b", s_axil_arready, read_ready_seen));
+      if (s_axil_bvalid !== bvalid_seen)
+        fail($sformatf("bvalid %b, expected %b", s_axil_bvalid, bvalid_seen));
+      if (s_axil_rvalid !== rvalid_seen)
+        fail($sformatf("rvalid %b, expected %b", s_axil_rvalid, rvalid_seen));
       if (model_rvalid && s_axil_rdata !== model_rdata)
         fail($sformatf("rdata %h, expected %h", s_axil_rdata, model_rdata));
       if (s_axil_bresp !== 2'b00 || s_axil_rresp !== 2'b00)
@@ -243,8 +253,8 @@ module rdn_regs_tb;
         rvalid_before = model_rvalid;
         write_ready_before = model_write_ready;
         read_ready_before = model_read_ready;
-        write_fire = write_ready_before && s_axil_awvalid && s_axil_wvalid;
-        read_fire = read_ready_before && s_axil_arvalid;
+        write_fire = write_ready_seen && s_axil_awvalid && s_axil_wvalid;
+        read_fire = read_ready_seen && s_axil_arvalid;
         if (read_fire) begin
           model_rdata = model_read(s_axil_araddr);
           read_count++;
@@ -296,6 +306,51 @@ module rdn_regs_tb;
     end
 
     model_sticky = next_sticky;
+  end
+
+  // handshake outputs while axil_rst_n is low
+  // This check stands apart from the model. It looks at every clk edge, at
+  // every axil_clk edge and just after each fall of the pin.
+  int pin_low_clk_edges = 0;
+  int pin_low_bus_edges = 0;
+  int pin_low_outputs_high = 0;
+
+  task automatic check_pin_low(string where);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
+        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      pin_low_outputs_high++;
+    if (s_axil_awready !== 1'b0)
+      fail($sformatf("awready %b %s while axil_rst_n is low", s_axil_awready, where));
+    if (s_axil_wready !== 1'b0)
+      fail($sformatf("wready %b %s while axil_rst_n is low", s_axil_wready, where));
+    if (s_axil_arready !== 1'b0)
+      fail($sformatf("arready %b %s while axil_rst_n is low", s_axil_arready, where));
+    if (s_axil_bvalid !== 1'b0)
+      fail($sformatf("bvalid %b %s while axil_rst_n is low", s_axil_bvalid, where));
+    if (s_axil_rvalid !== 1'b0)
+      fail($sformatf("rvalid %b %s while axil_rst_n is low", s_axil_rvalid, where));
+  endtask
+
+  always @(posedge clk) begin
+    if (checking && !axil_rst_n) begin
+      pin_low_clk_edges++;
+      check_pin_low("at a clk edge");
+    end
+  end
+
+  always @(posedge bus_clk) begin
+    if (checking && !axil_rst_n) begin
+      pin_low_bus_edges++;
+      check_pin_low("at an axil_clk edge");
+    end
+  end
+
+  always @(negedge axil_rst_n) begin
+    if (checking) begin
+      #0.01;
+      if (!axil_rst_n)
+        check_pin_low("as the pin falls");
+    end
   end
 
   // bus master
@@ -822,6 +877,114 @@ module rdn_regs_tb;
     bus_write(ADDRESS_ALPHA0 + 8'h4, 32'h4321, 4'hF, 0);
   endtask
 
+  // The pin falls 1, 6 or 11 ns after the clk edge in each clk cycle from a
+  // write and a read being offered until both responses wait with bready
+  // and rready low. The requests are held until taken, before the reset or
+  // in the first cycle after it, and the responses are then collected.
+  int pin_falls_offered = 0;
+  int pin_falls_ready = 0;
+  int pin_falls_bvalid = 0;
+  int pin_falls_rvalid = 0;
+
+  task automatic reset_pin_case(int offset, int fall_time, int low_clocks, logic [31:0] value);
+    bit          write_open;
+    bit          read_open;
+    bit          pin_back;
+    bit          take_write;
+    bit          take_read;
+    int          edges;
+    int          resets_before;
+    logic [31:0] data;
+
+    @(posedge bus_clk);
+    #1;
+    s_axil_awaddr = ADDRESS_ALPHA0 + 8'(4 * (offset % 4));
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = ADDRESS_LINE_PERIOD;
+    s_axil_arvalid = 1'b1;
+    write_open = 1'b1;
+    read_open = 1'b1;
+    pin_back = 1'b0;
+    resets_before = axil_reset_edges;
+
+    fork
+      begin
+        if (offset == 0) begin
+          #(fall_time - 1);
+        end else begin
+          repeat (offset) @(posedge clk);
+          #(fall_time);
+        end
+        if (s_axil_awvalid || s_axil_arvalid)
+          pin_falls_offered++;
+        if (s_axil_awready || s_axil_arready)
+          pin_falls_ready++;
+        if (s_axil_bvalid)
+          pin_falls_bvalid++;
+        if (s_axil_rvalid)
+          pin_falls_rvalid++;
+        axil_rst_n = 1'b0;
+        repeat (low_clocks) @(posedge clk);
+        #(fall_time);
+        axil_rst_n = 1'b1;
+        pin_back = 1'b1;
+      end
+      begin
+        edges = 0;
+        while ((write_open || read_open || !pin_back || !model_sync[1]) && edges < 40) begin
+          @(posedge bus_clk);
+          edges++;
+          take_write = s_axil_awvalid && s_axil_awready && s_axil_wready;
+          take_read = s_axil_arvalid && s_axil_arready;
+          #1;
+          if (take_write) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+            write_open = 1'b0;
+          end
+          if (take_read) begin
+            s_axil_arvalid = 1'b0;
+            read_open = 1'b0;
+          end
+        end
+      end
+    join
+    if (write_open || read_open)
+      fail($sformatf("request not taken after the pin rose (pin fall %0d clocks after the offer)", offset));
+    if (axil_reset_edges == resets_before)
+      fail("pin pulse reached no reset");
+
+    #1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    repeat (3) @(posedge bus_clk);
+    #1;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    bus_read(ADDRESS_ALPHA0 + 8'(4 * (offset % 4)), data, 0);
+  endtask
+
+  task automatic test_reset_pin();
+    for (int offset = 0; offset < 12; offset++)
+      for (int position = 0; position < 3; position++)
+        reset_pin_case(offset, 1 + 5 * position, AXIL_RESET_CLOCKS, $urandom());
+
+    // A pulse shorter than the minimum, seen by one axil_clk edge, shows
+    // that the readies wait for the synchronizer to release and not only
+    // for the pin. At the minimum length the synchronized reset has cleared
+    // the ready state before the pin rises, so that mask is not seen there.
+    for (int offset = 0; offset < 8; offset++)
+      reset_pin_case(offset, 6, 2, $urandom());
+
+    $display("axil_rst_n falls: %0d with a request offered, %0d with a ready high, %0d with bvalid and %0d with rvalid waiting",
+             pin_falls_offered, pin_falls_ready, pin_falls_bvalid, pin_falls_rvalid);
+    if (pin_falls_offered == 0 || pin_falls_ready == 0 || pin_falls_bvalid == 0 || pin_falls_rvalid == 0)
+      fail("the pin did not fall in every phase of a transfer");
+  endtask
+
   // random traffic with resets of either domain from any state
   bit traffic_done;
 
@@ -906,6 +1069,8 @@ module rdn_regs_tb;
     test_core_reset();
     $display("test axil_reset");
     test_axil_reset();
+    $display("test reset_pin");
+    test_reset_pin();
     $display("test random");
     test_random(1500);
     repeat (10) @(posedge bus_clk);
@@ -914,8 +1079,12 @@ module rdn_regs_tb;
     $display("clears against events: none %0d, before %0d, first cycle %0d, second cycle %0d",
              clear_cases[0], clear_cases[1], clear_cases[2], clear_cases[3]);
     $display("STATUS reads during a core reset %0d", status_reads_in_reset);
+    $display("axil_rst_n low: checked at %0d clk edges and %0d axil_clk edges, %0d times an output was high",
+             pin_low_clk_edges, pin_low_bus_edges, pin_low_outputs_high);
     if (reset_blocked == 0 || status_reads_in_reset == 0)
       fail("no request met a reset");
+    if (pin_low_clk_edges == 0 || pin_low_bus_edges == 0)
+      fail("no edge while axil_rst_n was low");
     if (errors == 0)
       $display("UNIT PASS");
     else

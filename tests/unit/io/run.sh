@@ -83,7 +83,7 @@ run_stages() {
       regs)
         if run_bench rdn_regs "$work/regs" "$out/sky130_fd_sc_hd__sdlclkp_4.sv" \
              "$rtl/rdn_clock_gate.sv" "$rtl/rdn_reset_sync.sv" "$rtl/rdn_regs.sv"; then
-          grep -E '^(handshake|writes|clears|STATUS)' "$work/regs/run.log"
+          grep -E '^(handshake|axil_rst_n|writes|clears|STATUS)' "$work/regs/run.log"
           echo "rdn_regs: pass"
         else
           grep -E 'ERROR|FAIL' "$work/regs/run.log" | head -5 || true
@@ -92,7 +92,7 @@ run_stages() {
         fi ;;
       inverse)
         if run_bench rdn_inverse "$work/inverse" "$rtl/rdn_inverse.sv"; then
-          grep -E '^(latency|beats|overflows|saturated)' "$work/inverse/run.log"
+          grep -E '^(latency|stall|beats|overflows|saturated)' "$work/inverse/run.log"
           echo "rdn_inverse: pass"
         else
           grep -E 'ERROR|FAIL' "$work/inverse/run.log" | head -5 || true
@@ -132,15 +132,25 @@ PY
 }
 
 status=0
-selftest comb_ready structure rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset;" \
-  "assign s_axil_arready = read_ready & !axil_reset | s_axil_arvalid & s_axil_rready;" || status=1
+selftest comb_ready structure rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;" \
+  "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n | s_axil_arvalid & s_axil_rready;" || status=1
 selftest async_reset structure rdn_inverse.sv "always_ff @(posedge clk) begin
     if (reset) begin
       discarding" "always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       discarding" || status=1
-selftest no_ready_mask regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset;" \
-  "assign s_axil_awready = write_ready;" || status=1
+selftest no_ready_mask regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;" "assign s_axil_awready = write_ready & axil_rst_n;
+  assign s_axil_wready  = write_ready & axil_rst_n;" || status=1
+selftest no_pin_write_ready regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;" "assign s_axil_awready = write_ready & !axil_reset;
+  assign s_axil_wready  = write_ready & !axil_reset;" || status=1
+selftest no_pin_read_ready regs rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;" \
+  "assign s_axil_arready = read_ready & !axil_reset;" || status=1
+selftest no_pin_bvalid regs rdn_regs.sv "assign s_axil_bvalid  = write_response & axil_rst_n;" \
+  "assign s_axil_bvalid  = write_response;" || status=1
+selftest no_pin_rvalid regs rdn_regs.sv "assign s_axil_rvalid  = read_response & axil_rst_n;" \
+  "assign s_axil_rvalid  = read_response;" || status=1
 selftest clear_both_cycles regs rdn_regs.sv "(status_clear & {5{axil_edge}})" "status_clear" || status=1
 selftest clear_wins regs rdn_regs.sv "(status_sticky & ~(status_clear & {5{axil_edge}})) | status_events" \
   "(status_sticky | status_events) & ~(status_clear & {5{axil_edge}})" || status=1
@@ -151,11 +161,12 @@ selftest shadow_free regs rdn_regs.sv ".enable   (frame_start | core_reset)," ".
 selftest status_in_reset regs rdn_regs.sv "assign status_word = core_reset ? 32'd0 :" "assign status_word = 1'b0 ? 32'd0 :" || status=1
 selftest unmapped regs rdn_regs.sv "WORD_PARAMS:      read_word[3:0]   = REFRESH_CODE;" \
   "WORD_PARAMS, 6'h0E: read_word[3:0] = REFRESH_CODE;" || status=1
-selftest pending_response regs rdn_regs.sv "& !write_ready & !s_axil_bvalid;" "& !write_ready;" || status=1
+selftest pending_response regs rdn_regs.sv "& !write_ready & !write_response;" "& !write_ready;" || status=1
 selftest saturate inverse rdn_inverse.sv "pixel = 12'd4095;" "pixel = sum[11:0];" || status=1
-selftest room inverse rdn_inverse.sv "assign room       = fifo_level <= 5'd14;" "assign room       = fifo_level <= 5'd15;" || status=1
-selftest read_counts inverse rdn_inverse.sv "assign room       = fifo_level <= 5'd14;" \
-  "assign room       = fifo_level - {4'd0, m_axis_tvalid & m_axis_tready} <= 5'd14;" || status=1
+selftest room inverse rdn_inverse.sv "assign room       = fifo_level <= 5'd17;" "assign room       = fifo_level <= 5'd18;" || status=1
+selftest room_of_16 inverse rdn_inverse.sv "assign room       = fifo_level <= 5'd17;" "assign room       = fifo_level <= 5'd14;" || status=1
+selftest read_counts inverse rdn_inverse.sv "assign room       = fifo_level <= 5'd17;" \
+  "assign room       = fifo_level - {4'd0, m_axis_tvalid & m_axis_tready} <= 5'd17;" || status=1
 selftest forced_last inverse rdn_inverse.sv "beat_last | overflow" "beat_last" || status=1
 selftest resume inverse rdn_inverse.sv "(beat_user & room)" "beat_user" || status=1
 selftest unstable inverse rdn_inverse.sv "assign advance     = !m_axis_tvalid | m_axis_tready;" \
