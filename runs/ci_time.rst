@@ -65,3 +65,17 @@ A second run, on a fresh clone of commit 3746595 (the spare gates' enables
 on their groups' flops and the other changes of run r50), passed every step
 in 12 min 36 s (``ci-place`` 632 s, ``ci-early`` 100 s, ``ci-floorplan`` 6
 s, ``ci-scan`` 17 s).
+
+Output FIFO and bus reset repair (commit 4bc11d4)
+-------------------------------------------------
+
+One run of ``.ci/run`` on a fresh clone of commit 4bc11d4 (19-entry output
+FIFO, bus outputs gated by ``axil_rst_n``, ``rdn`` without spare cells),
+with an empty ``HOME``, passed every step (9 passed) in 31 min 30 s
+(``ci-place`` 1,244 s, ``ci-early`` 450 s, ``ci-floorplan`` 29 s,
+``ci-scan`` 165 s; beside them ``ci-signoff`` 130 s, ``ci-revb`` 113 s,
+``ci-compact-floorplan`` 76 s). It ran at ``nice`` 10 beside a whole ``make
+signoff`` of both outlines (run r51, two OpenROAD sessions at eight
+threads each, load average about 14 on 15 cores), so its time is not that
+of a free machine. ``mutants`` gave 80.0% by the main testbench alone, as
+before the repair.
