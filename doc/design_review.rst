@@ -8,10 +8,10 @@ plans, and the design's own hazards. A second review of the plan added the
 cases S1 to S5, S6 came up in the search for a mutant's test, C1 to C3
 cover the compact derivative (see the floorplan note of the derivative), and
 P1 to P3 the power recovery of release 1.2 (floorplan note, clock trunk of
-release 1.2), and M1 to M5 the spare cells and the metal-only revision B of
-release 1.3 (floorplan note, spare cells; ECO notes, metal-only layout).
-Each row
-gives the failing case, its severity, the fix now in the specification, and
+release 1.2), and M1 to M5 the spare cells and the metal-only revision B
+(floorplan note, spare cells; ECO notes, metal-only layout), which are not
+in the current build and run at commit cc9033f. Each row gives the failing
+case, its severity, the fix now in the specification, and
 the test or run that covers it. Test names are bench runs (``+test=...``) or
 project scripts.
 

@@ -365,16 +365,18 @@ mutants on the patched copy. In run r16 they gave 24 of 24 gate-level runs,
 ``make model-check`` is not run on the copy, because its case check
 compares with the revision A cases.
 
-Metal-only layout (release 1.3)
--------------------------------
+Metal-only layout
+-----------------
 
-From release 1.3 the layout of ``rdn``'s revision B is a metal-only change of
+The scripts below make ``rdn``'s revision B as a metal-only change of
 revision A's final database, so that revision B can be made on wafers that
 were started as revision A. Every cell, place, tap, fill cell, the clock
 tree, the power grid and the pins stay, and only met1 to met4 and the vias
-between them change. The level setting ``RDN_REVB_METAL = 1`` selects this
-flow in ``layout.mk``. The derivative's revision B keeps the cell-adding ECO
-above and its finishing scripts, which are unchanged.
+between them change. They are not in the current build: no level sets
+``RDN_REVB_METAL = 1``, which selects this flow in ``layout.mk``, and both
+revisions B are made by the cell-adding ECO above. They run at commit
+cc9033f, whose settings of ``rdn`` name the spare cells and this flow
+(trials of run r50).
 
 Revision A holds spare cells for it (floorplan note, spare cells). Every
 spare input is on its group's tie low, every spare output on a one-pin net
@@ -426,8 +428,7 @@ cell whose connections changed outside the ECO region and the channels.
 Spare map
 ---------
 
-From release 1.3 revision B is a metal-only change, so every gate that the
-ECO adds must be a spare cell that revision A already holds. The spare logic
+For the metal-only layout every gate that the ECO adds must be a spare cell that revision A already holds. The spare logic
 types are ``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``,
 ``mux2_1`` and ``xor2_1``. Buffers of drive 2 to 16 serve long nets and
 ``conb_1`` gives constants. All are ``sky130_fd_sc_hd`` cells.
