@@ -125,13 +125,15 @@ project scripts.
        inside the other domain's setup window.
      - medium
      - Reset assertion and release are both synchronized, and every register
-       is reset synchronously. Only the bus readies and response valids
-       also follow ``axil_rst_n`` at the pin, so that they are low
-       throughout an AXI4-Lite reset, and no register sees the pin.
+       is reset synchronously. Only the response valids ``bvalid`` and
+       ``rvalid`` also follow ``axil_rst_n`` at the pin, so that they are
+       low throughout an AXI4-Lite reset. They are outputs alone, so no
+       register sees the pin.
      - bench ``resets`` (each reset alone, in each cycle of a transfer, and
        ``bvalid`` and ``rvalid`` low at every ``axil_clk`` edge while
-       ``axil_rst_n`` is low); unit bench of the register file (readies
-       and response valids low while the pin is low)
+       ``axil_rst_n`` is low); unit bench of the register file (response
+       valids low while the pin is low, readies low from the second edge);
+       sign-off ``crossings``
    * - S4
      - Writing nothing in flush lines loses a1 and y1 of the last two rows,
        which appear only in flush lines 1 and 2.

@@ -401,10 +401,14 @@ A core reset alone leaves the register file and its bus running. Reads of
 ``CTRL.ENABLE``, so the core abandons its frame as described above, and the
 next frame starts after software sets ENABLE again. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` is low
-during a core reset. ``awready``, ``wready``, ``arready``, ``bvalid`` and
-``rvalid`` are low whenever ``axil_rst_n`` is low, from its falling edge on,
-because the pin gates them directly, and the readies rise again only after
-the synchronized reset has been released.
+during a core reset. ``bvalid`` and ``rvalid`` are low whenever
+``axil_rst_n`` is low, from its falling edge on, because the pin gates them
+directly. ``awready``, ``wready`` and ``arready`` follow the synchronized
+reset, so they are low from the second ``axil_clk`` edge after the fall
+until the reset has been released. A handshake can still complete at the
+first or second edge after the fall, and the register file returns to its
+reset values at the third, so such a write is lost. In test mode the
+readies are low as soon as ``axil_rst_n`` is low.
 
 Micro-architecture
 ------------------

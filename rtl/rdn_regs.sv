@@ -87,15 +87,16 @@ module rdn_regs #(
   logic [31:0] byte_mask;
   logic [31:0] write_bits;
 
-  // The readies and both response valids are low whenever axil_rst_n is
-  // low, from the pin itself, because the synchronized reset reaches their
-  // flops two to three axil_clk edges late. The readies are also masked by
-  // the synchronized reset, which stays high for one edge after the pin
-  // rises, so no handshake is taken before every register has left reset.
+  // Both response valids are low whenever axil_rst_n is low, from the pin
+  // itself, because the synchronized reset reaches their flops two to three
+  // axil_clk edges late. The readies stay on the synchronized reset alone,
+  // since a ready gated by the pin would carry the asynchronous pin into
+  // every register that a handshake loads. They are masked by it, because
+  // their flops can still be set in the first reset cycle.
   logic write_response;
 
-  assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
-  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_awready = write_ready & !axil_reset;
+  assign s_axil_wready  = write_ready & !axil_reset;
   assign s_axil_bvalid  = write_response & axil_rst_n;
   assign s_axil_bresp   = 2'b00;
 
@@ -164,7 +165,7 @@ module rdn_regs #(
   logic [31:0] status_word;
   logic [31:0] read_word;
 
-  assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;
+  assign s_axil_arready = read_ready & !axil_reset;
   assign s_axil_rvalid  = read_response & axil_rst_n;
   assign s_axil_rresp   = 2'b00;
   assign read_fire      = s_axil_arready & s_axil_arvalid;

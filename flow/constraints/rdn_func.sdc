@@ -115,7 +115,7 @@ set_false_path -hold -from $reset_ports
 # the bus outputs through the synchronizer bypass, which only shift mode
 # uses. Those paths get the shift bound, except at the outputs that the
 # pin gates directly, whose bound below holds in the flow too.
-set reset_output_names {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}
+set reset_output_names {s_axil_bvalid s_axil_rvalid}
 if {[info exists ::flow_test_pins_free]} {
   set bypass_outputs {}
   foreach port [all_outputs] {
@@ -127,8 +127,8 @@ if {[info exists ::flow_test_pins_free]} {
 }
 
 # Bus outputs low in an AXI4-Lite reset
-# The readies and the response valids are low whenever axil_rst_n is low,
-# gated by the pin itself (AXI4-Lite: BVALID and RVALID low during a reset
+# The response valids are low whenever axil_rst_n is low, gated by the pin
+# itself (AXI4-Lite: BVALID and RVALID low during a reset
 # that may begin asynchronously). These port-to-port paths have no clock
 # relationship, so they get a bound in place of the setup check: one
 # axil_clk period from the pin, counting the 11.0 ns output budget that the

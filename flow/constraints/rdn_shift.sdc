@@ -58,9 +58,9 @@ set_input_delay {*}$scan_clock 0.0 $reset_ports
 set_max_delay 40.0 -ignore_clock_latency -from $reset_ports
 # An asynchronous input has no hold requirement.
 set_false_path -hold -from $reset_ports
-# The readies and the response valids are also gated by axil_rst_n itself,
-# so that they are low whenever the pin is low. Those port-to-port paths
+# The response valids are also gated by axil_rst_n itself, so that they
+# are low whenever the pin is low. Those port-to-port paths
 # have no clock relationship and get one scan period from the pin, counting
 # the tester's strobe at half the period.
-set reset_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
+set reset_outputs [get_ports {s_axil_bvalid s_axil_rvalid}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs

@@ -96,8 +96,8 @@ set reset_ports [get_ports {rst_n axil_rst_n}]
 set_input_delay {*}$core_clock 0.0 $reset_ports
 set_max_delay 12.12 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
-# The readies and the response valids are gated by axil_rst_n itself, and
+# The response valids are gated by axil_rst_n itself, and
 # these port-to-port paths get one axil_clk period (two clk periods) from
 # the pin, counting the bus output budget, as in functional mode.
-set reset_outputs [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]
+set reset_outputs [get_ports {s_axil_bvalid s_axil_rvalid}]
 set_max_delay 24.24 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs
