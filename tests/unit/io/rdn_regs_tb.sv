@@ -90,9 +90,9 @@ module rdn_regs_tb;
   // reference model
   // Every value below is the one in force before the current clk edge. The
   // model follows the interface description, including the exact cycle of
-  // each ready, so it checks the handshake timing as well as the data. The
-  // readies and both response valids are also low whenever the pin
-  // axil_rst_n is low, ahead of the synchronized reset.
+  // each ready, so it checks the handshake timing as well as the data. Both
+  // response valids are also low whenever the pin axil_rst_n is low, while
+  // the readies follow the synchronized reset alone.
   int          errors = 0;
   bit          checking = 1'b0;
   logic [1:0]  model_sync = 2'b00;
@@ -118,6 +118,8 @@ module rdn_regs_tb;
   int          write_count = 0;
   int          read_count = 0;
   int          reset_blocked = 0;
+  int          ready_masked_edges = 0;
+  int          ready_masked_pin_high = 0;
   int          status_reads_in_reset = 0;
   int          clear_cases [4];
 
@@ -188,8 +190,8 @@ module rdn_regs_tb;
 
     bus_edge = axil_clk_en;
     bus_reset = !model_sync[1];
-    write_ready_seen = model_write_ready & !bus_reset & axil_rst_n;
-    read_ready_seen = model_read_ready & !bus_reset & axil_rst_n;
+    write_ready_seen = model_write_ready & !bus_reset;
+    read_ready_seen = model_read_ready & !bus_reset;
     bvalid_seen = model_bvalid & axil_rst_n;
     rvalid_seen = model_rvalid & axil_rst_n;
 
@@ -247,6 +249,11 @@ module rdn_regs_tb;
       model_sync = {model_sync[0], axil_rst_n};
       if (bus_reset) begin
         axil_reset_edges++;
+        if (model_write_ready || model_read_ready) begin
+          ready_masked_edges++;
+          if (axil_rst_n)
+            ready_masked_pin_high++;
+        end
         model_axil_reset();
       end else begin
         bvalid_before = model_bvalid;
@@ -309,47 +316,69 @@ module rdn_regs_tb;
   end
 
   // handshake outputs while axil_rst_n is low
-  // This check stands apart from the model. It looks at every clk edge, at
-  // every axil_clk edge and just after each fall of the pin.
+  // This check stands apart from the model. The response valids are checked
+  // at every clk edge, at every axil_clk edge and just after each fall of the
+  // pin. The readies can still take a request at the first two axil_clk
+  // edges after a fall, so they are checked from the third edge on.
+  int edges_after_fall = 0;
   int pin_low_clk_edges = 0;
   int pin_low_bus_edges = 0;
-  int pin_low_outputs_high = 0;
+  int pin_low_valids_high = 0;
+  int ready_checked_edges = 0;
+  int ready_high_edges = 0;
+  int early_writes = 0;
+  int early_reads = 0;
 
-  task automatic check_pin_low(string where);
-    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 ||
-        s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
-      pin_low_outputs_high++;
-    if (s_axil_awready !== 1'b0)
-      fail($sformatf("awready %b %s while axil_rst_n is low", s_axil_awready, where));
-    if (s_axil_wready !== 1'b0)
-      fail($sformatf("wready %b %s while axil_rst_n is low", s_axil_wready, where));
-    if (s_axil_arready !== 1'b0)
-      fail($sformatf("arready %b %s while axil_rst_n is low", s_axil_arready, where));
+  task automatic check_valids_low(string where);
+    if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      pin_low_valids_high++;
     if (s_axil_bvalid !== 1'b0)
       fail($sformatf("bvalid %b %s while axil_rst_n is low", s_axil_bvalid, where));
     if (s_axil_rvalid !== 1'b0)
       fail($sformatf("rvalid %b %s while axil_rst_n is low", s_axil_rvalid, where));
   endtask
 
+  task automatic check_readies_low();
+    ready_checked_edges++;
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+      ready_high_edges++;
+    if (s_axil_awready !== 1'b0)
+      fail($sformatf("awready %b at axil_clk edge %0d after axil_rst_n fell", s_axil_awready, edges_after_fall));
+    if (s_axil_wready !== 1'b0)
+      fail($sformatf("wready %b at axil_clk edge %0d after axil_rst_n fell", s_axil_wready, edges_after_fall));
+    if (s_axil_arready !== 1'b0)
+      fail($sformatf("arready %b at axil_clk edge %0d after axil_rst_n fell", s_axil_arready, edges_after_fall));
+  endtask
+
   always @(posedge clk) begin
     if (checking && !axil_rst_n) begin
       pin_low_clk_edges++;
-      check_pin_low("at a clk edge");
+      check_valids_low("at a clk edge");
     end
   end
 
   always @(posedge bus_clk) begin
-    if (checking && !axil_rst_n) begin
-      pin_low_bus_edges++;
-      check_pin_low("at an axil_clk edge");
+    edges_after_fall++;
+    if (checking) begin
+      if (edges_after_fall <= 2 && s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready)
+        early_writes++;
+      if (edges_after_fall <= 2 && s_axil_arvalid && s_axil_arready)
+        early_reads++;
+      if (!axil_rst_n) begin
+        pin_low_bus_edges++;
+        check_valids_low("at an axil_clk edge");
+        if (edges_after_fall >= 3)
+          check_readies_low();
+      end
     end
   end
 
   always @(negedge axil_rst_n) begin
+    edges_after_fall = 0;
     if (checking) begin
       #0.01;
       if (!axil_rst_n)
-        check_pin_low("as the pin falls");
+        check_valids_low("as the pin falls");
     end
   end
 
@@ -809,8 +838,8 @@ module rdn_regs_tb;
   endtask
 
   // AXI4-Lite reset of minimum length starting in each cycle of a write or a
-  // read. The master keeps its request up through the reset, so the
-  // request must wait and be taken in the first cycle that allows it.
+  // read. The master keeps its request up until it is taken, at one of the
+  // first two axil_clk edges after the fall or after the reset.
   task automatic test_axil_reset();
     logic [31:0] data;
     for (int offset = 0; offset < 10; offset++) begin
@@ -839,7 +868,9 @@ module rdn_regs_tb;
       while (!model_sync[1]);
     end
 
-    // requests waiting through a reset, taken in the first cycle after it
+    // requests offered as the pin falls
+    // Both are taken at the second axil_clk edge, undone by the reset and
+    // taken again after it, because the master still holds them.
     @(posedge bus_clk);
     #1;
     s_axil_araddr = ADDRESS_PARAMS;
@@ -877,47 +908,45 @@ module rdn_regs_tb;
     bus_write(ADDRESS_ALPHA0 + 8'h4, 32'h4321, 4'hF, 0);
   endtask
 
-  // The pin falls 1, 6 or 11 ns after the clk edge in each clk cycle from a
-  // write and a read being offered until both responses wait with bready
-  // and rready low. The requests are held until taken, before the reset or
-  // in the first cycle after it, and the responses are then collected.
+  // The pin falls 1, 6 or 11 ns after the clk edge in each clk cycle from
+  // two cycles before a write and a read are offered until both responses
+  // wait with bready and rready low. The requests are held until taken, and
+  // the responses are then collected. A write taken before the reset lands
+  // is undone by it, so its register must read back as the reset value.
   int pin_falls_offered = 0;
   int pin_falls_ready = 0;
   int pin_falls_bvalid = 0;
   int pin_falls_rvalid = 0;
+  int early_writes_lost = 0;
 
   task automatic reset_pin_case(int offset, int fall_time, int low_clocks, logic [31:0] value);
+    logic [7:0]  address;
     bit          write_open;
     bit          read_open;
     bit          pin_back;
     bit          take_write;
     bit          take_read;
     int          edges;
+    int          fall_edges;
+    int          write_edges;
     int          resets_before;
+    logic [31:0] expected;
     logic [31:0] data;
 
-    @(posedge bus_clk);
-    #1;
-    s_axil_awaddr = ADDRESS_ALPHA0 + 8'(4 * (offset % 4));
-    s_axil_wdata = value;
-    s_axil_wstrb = 4'hF;
-    s_axil_awvalid = 1'b1;
-    s_axil_wvalid = 1'b1;
-    s_axil_araddr = ADDRESS_LINE_PERIOD;
-    s_axil_arvalid = 1'b1;
+    address = ADDRESS_ALPHA0 + 8'(4 * ((offset + 2) % 4));
     write_open = 1'b1;
     read_open = 1'b1;
     pin_back = 1'b0;
+    edges = 0;
     resets_before = axil_reset_edges;
 
+    // Edges are counted from the start edge, and the requests are offered
+    // after the first edge that follows it.
+    @(posedge bus_clk);
     fork
       begin
-        if (offset == 0) begin
-          #(fall_time - 1);
-        end else begin
-          repeat (offset) @(posedge clk);
-          #(fall_time);
-        end
+        repeat (offset + 2) @(posedge clk);
+        #(fall_time);
         if (s_axil_awvalid || s_axil_arvalid)
           pin_falls_offered++;
         if (s_axil_awready || s_axil_arready)
@@ -927,13 +956,23 @@ module rdn_regs_tb;
         if (s_axil_rvalid)
           pin_falls_rvalid++;
         axil_rst_n = 1'b0;
+        fall_edges = edges;
         repeat (low_clocks) @(posedge clk);
         #(fall_time);
         axil_rst_n = 1'b1;
         pin_back = 1'b1;
       end
       begin
-        edges = 0;
+        @(posedge bus_clk);
+        edges = 1;
+        #1;
+        s_axil_awaddr = address;
+        s_axil_wdata = value;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        s_axil_araddr = ADDRESS_LINE_PERIOD;
+        s_axil_arvalid = 1'b1;
         while ((write_open || read_open || !pin_back || !model_sync[1]) && edges < 40) begin
           @(posedge bus_clk);
           edges++;
@@ -944,6 +983,7 @@ module rdn_regs_tb;
             s_axil_awvalid = 1'b0;
             s_axil_wvalid = 1'b0;
             write_open = 1'b0;
+            write_edges = edges;
           end
           if (take_read) begin
             s_axil_arvalid = 1'b0;
@@ -964,25 +1004,44 @@ module rdn_regs_tb;
     #1;
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
-    bus_read(ADDRESS_ALPHA0 + 8'(4 * (offset % 4)), data, 0);
+
+    // reset value unless the write was taken after the reset
+    expected = write_edges - fall_edges >= 3 ? {16'd0, value[15:0]} : 32'd0;
+    bus_read(address, data, 0);
+    if (data !== expected)
+      fail($sformatf("ALPHA read %h after a write taken %0d axil_clk edges after the pin fell, expected %h",
+                     data, write_edges - fall_edges, expected));
+    else if (write_edges - fall_edges >= 1 && write_edges - fall_edges <= 2 && value[15:0] != 16'd0)
+      early_writes_lost++;
   endtask
 
   task automatic test_reset_pin();
-    for (int offset = 0; offset < 12; offset++)
+    int masked_before;
+
+    for (int offset = -2; offset < 12; offset++)
       for (int position = 0; position < 3; position++)
         reset_pin_case(offset, 1 + 5 * position, AXIL_RESET_CLOCKS, $urandom());
 
-    // A pulse shorter than the minimum, seen by one axil_clk edge, shows
-    // that the readies wait for the synchronizer to release and not only
-    // for the pin. At the minimum length the synchronized reset has cleared
-    // the ready state before the pin rises, so that mask is not seen there.
-    for (int offset = 0; offset < 8; offset++)
+    // A pulse of two clk cycles is seen by one axil_clk edge, so the pin is
+    // high again when the synchronized reset lands. A ready flop set at the
+    // second edge after the fall must still be masked at the third, where
+    // only the model looks, because the pin check ends when the pin rises.
+    masked_before = ready_masked_pin_high;
+    for (int offset = -2; offset < 8; offset++)
       reset_pin_case(offset, 6, 2, $urandom());
 
     $display("axil_rst_n falls: %0d with a request offered, %0d with a ready high, %0d with bvalid and %0d with rvalid waiting",
              pin_falls_offered, pin_falls_ready, pin_falls_bvalid, pin_falls_rvalid);
+    $display("axil_rst_n falls: %0d writes taken at the first or second axil_clk edge after the fall and lost in the reset",
+             early_writes_lost);
+    $display("readies masked by the synchronized reset with axil_rst_n high after a 2-cycle pulse: %0d axil_clk edges",
+             ready_masked_pin_high - masked_before);
     if (pin_falls_offered == 0 || pin_falls_ready == 0 || pin_falls_bvalid == 0 || pin_falls_rvalid == 0)
       fail("the pin did not fall in every phase of a transfer");
+    if (early_writes_lost == 0)
+      fail("no write was taken at the first or second axil_clk edge after a fall");
+    if (ready_masked_pin_high == masked_before)
+      fail("no 2-cycle pulse met a ready flop that the synchronized reset had to mask");
   endtask
 
   // random traffic with resets of either domain from any state
@@ -1079,12 +1138,20 @@ module rdn_regs_tb;
     $display("clears against events: none %0d, before %0d, first cycle %0d, second cycle %0d",
              clear_cases[0], clear_cases[1], clear_cases[2], clear_cases[3]);
     $display("STATUS reads during a core reset %0d", status_reads_in_reset);
-    $display("axil_rst_n low: checked at %0d clk edges and %0d axil_clk edges, %0d times an output was high",
-             pin_low_clk_edges, pin_low_bus_edges, pin_low_outputs_high);
+    $display("axil_rst_n low: bvalid and rvalid checked at %0d clk edges and %0d axil_clk edges, high at %0d checks",
+             pin_low_clk_edges, pin_low_bus_edges, pin_low_valids_high);
+    $display("axil_rst_n low: readies checked at %0d axil_clk edges from the third after a fall, high at %0d",
+             ready_checked_edges, ready_high_edges);
+    $display("axil_rst_n falls: %0d writes and %0d reads taken at the first or second axil_clk edge after a fall",
+             early_writes, early_reads);
+    $display("readies masked by the synchronized reset: %0d axil_clk edges, %0d of them with axil_rst_n high",
+             ready_masked_edges, ready_masked_pin_high);
     if (reset_blocked == 0 || status_reads_in_reset == 0)
       fail("no request met a reset");
-    if (pin_low_clk_edges == 0 || pin_low_bus_edges == 0)
+    if (pin_low_clk_edges == 0 || pin_low_bus_edges == 0 || ready_checked_edges == 0)
       fail("no edge while axil_rst_n was low");
+    if (early_writes == 0 || early_reads == 0)
+      fail("no handshake at the first or second axil_clk edge after a fall");
     if (errors == 0)
       $display("UNIT PASS");
     else

@@ -83,7 +83,7 @@ run_stages() {
       regs)
         if run_bench rdn_regs "$work/regs" "$out/sky130_fd_sc_hd__sdlclkp_4.sv" \
              "$rtl/rdn_clock_gate.sv" "$rtl/rdn_reset_sync.sv" "$rtl/rdn_regs.sv"; then
-          grep -E '^(handshake|axil_rst_n|writes|clears|STATUS)' "$work/regs/run.log"
+          grep -E '^(handshake|axil_rst_n|readies|writes|clears|STATUS)' "$work/regs/run.log"
           echo "rdn_regs: pass"
         else
           grep -E 'ERROR|FAIL' "$work/regs/run.log" | head -5 || true
@@ -109,8 +109,10 @@ if [ "${1:-}" != "--selftest" ]; then
 fi
 
 # Each broken copy changes one rule, and the named stage must fail on it.
+# Where a sixth argument is given, the bench log must also match it, so
+# that the failure is known to come from that check.
 selftest() {
-  local label=$1 stage=$2 file=$3 from=$4 to=$5
+  local label=$1 stage=$2 file=$3 from=$4 to=$5 evidence=${6:-}
   local bad=$out/bad/$label
   rm -rf "$bad/rtl"
   mkdir -p "$bad/rtl"
@@ -123,34 +125,47 @@ text = open(path).read()
 open(path, "w").write(text.replace(old, new, 1))
 PY
   run_stages "$bad/rtl" "$bad" "$stage" > "$bad/result.log" 2>&1 || true
-  if grep -q ": FAIL" "$bad/result.log"; then
-    echo "selftest $label: caught by $stage"
-  else
+  if ! grep -q ": FAIL" "$bad/result.log"; then
     echo "selftest $label: not caught"
+    return 1
+  elif [ -z "$evidence" ]; then
+    echo "selftest $label: caught by $stage"
+  elif grep -qE -- "$evidence" "$bad/$stage/run.log"; then
+    echo "selftest $label: caught by $stage, log matches \"$evidence\""
+  else
+    echo "selftest $label: caught by $stage, but not by the expected check"
     return 1
   fi
 }
 
 status=0
-selftest comb_ready structure rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;" \
-  "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n | s_axil_arvalid & s_axil_rready;" || status=1
+selftest comb_ready structure rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset;" \
+  "assign s_axil_arready = read_ready & !axil_reset | s_axil_arvalid & s_axil_rready;" || status=1
 selftest async_reset structure rdn_inverse.sv "always_ff @(posedge clk) begin
     if (reset) begin
       discarding" "always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       discarding" || status=1
-selftest no_ready_mask regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
-  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;" "assign s_axil_awready = write_ready & axil_rst_n;
-  assign s_axil_wready  = write_ready & axil_rst_n;" || status=1
-selftest no_pin_write_ready regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
-  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;" "assign s_axil_awready = write_ready & !axil_reset;
-  assign s_axil_wready  = write_ready & !axil_reset;" || status=1
-selftest no_pin_read_ready regs rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset & axil_rst_n;" \
-  "assign s_axil_arready = read_ready & !axil_reset;" || status=1
+ready_edges="readies checked at [0-9]+ axil_clk edges from the third after a fall, high at [1-9]"
+valid_checks="bvalid and rvalid checked at [0-9]+ clk edges and [0-9]+ axil_clk edges, high at [1-9]"
+selftest no_ready_mask regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset;
+  assign s_axil_wready  = write_ready & !axil_reset;" "assign s_axil_awready = write_ready;
+  assign s_axil_wready  = write_ready;" "$ready_edges" || status=1
+selftest no_read_mask regs rdn_regs.sv "assign s_axil_arready = read_ready & !axil_reset;" \
+  "assign s_axil_arready = read_ready;" "$ready_edges" || status=1
+selftest late_ready_mask regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset;
+  assign s_axil_wready  = write_ready & !axil_reset;" "logic axil_reset_late;
+  always_ff @(posedge axil_clk)
+    axil_reset_late <= axil_reset;
+  assign s_axil_awready = write_ready & !axil_reset_late;
+  assign s_axil_wready  = write_ready & !axil_reset_late;" "$ready_edges" || status=1
+selftest pin_readies regs rdn_regs.sv "assign s_axil_awready = write_ready & !axil_reset;
+  assign s_axil_wready  = write_ready & !axil_reset;" "assign s_axil_awready = write_ready & !axil_reset & axil_rst_n;
+  assign s_axil_wready  = write_ready & !axil_reset & axil_rst_n;" "awready 0, expected 1" || status=1
 selftest no_pin_bvalid regs rdn_regs.sv "assign s_axil_bvalid  = write_response & axil_rst_n;" \
-  "assign s_axil_bvalid  = write_response;" || status=1
+  "assign s_axil_bvalid  = write_response;" "$valid_checks" || status=1
 selftest no_pin_rvalid regs rdn_regs.sv "assign s_axil_rvalid  = read_response & axil_rst_n;" \
-  "assign s_axil_rvalid  = read_response;" || status=1
+  "assign s_axil_rvalid  = read_response;" "$valid_checks" || status=1
 selftest clear_both_cycles regs rdn_regs.sv "(status_clear & {5{axil_edge}})" "status_clear" || status=1
 selftest clear_wins regs rdn_regs.sv "(status_sticky & ~(status_clear & {5{axil_edge}})) | status_events" \
   "(status_sticky | status_events) & ~(status_clear & {5{axil_edge}})" || status=1
