@@ -163,6 +163,155 @@ proc center_of {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
+# Port and capture registers against the clock mean
+# In the second pass a register on a port path that the tree clocks more
+# than 250 ps after its clock's mean at ss, or a register capturing a
+# macro's read data more than 450 ps after that macro's clk1, is moved to
+# new clock buffers fed from an earlier stage of its own clock path. The
+# stage is the one whose arrival plus the buffers' delay lands nearest the
+# mean (or clk1), so only the moved registers change. The own clock check
+# holds these registers to 300 and 500 ps. A tap balanced late in a unit of
+# the band left a scan output register 345 ps after the mean at ss (run
+# r51).
+proc clock_latency {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict size $found]} {
+    return ""
+  }
+  set corners [lindex [dict values $found] 0]
+  return [lindex [dict values $corners] 0]
+}
+
+proc register_clock_pin {cell} {
+  set pins [get_pins -of_objects $cell -filter "is_clock==1"]
+  if {[llength $pins] != 1} {
+    return ""
+  }
+  return [lindex $pins 0]
+}
+
+# Driver output pins of a clock pin's path, nearest first, up to the
+# first clock gate or the port
+proc clock_stages {iterm} {
+  set stages {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} break
+    lappend stages $driver
+    set input [$inst findITerm A]
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+set port_skew 250e-12
+set capture_skew 450e-12
+set buffer_delay 550e-12
+set moves {}
+if {$pass == 2} {
+  set means {}
+  foreach clock_name {clk axil_clk} {
+    lassign [::clock_arrival::measure $clock_name] name pins corner_means
+    dict set means $clock_name [lindex [dict values $corner_means] 0]
+  }
+  set late {}
+
+  # Registers on port paths
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {$port_name in {clk test_mode scan_en}} continue
+    # get_fanin stops this session with a fault, so an output's register
+    # is taken from its worst path instead.
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -flat -only_cells -endpoints_only -trace_arcs enabled]
+    } else {
+      set cells {}
+      foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        lappend cells [get_cells -of_objects $start]
+      }
+    }
+    foreach cell $cells {
+      if {[get_full_name $cell] eq "" || [string match *dlclkp* [get_property $cell ref_name]]} continue
+      set clock_pin [register_clock_pin $cell]
+      if {$clock_pin eq ""} continue
+      set clocks [get_property $clock_pin clocks]
+      if {[llength $clocks] != 1} continue
+      set clock_name [get_name [lindex $clocks 0]]
+      if {![dict exists $means $clock_name]} continue
+      set latency [clock_latency $clock_pin]
+      if {$latency eq ""} continue
+      set target [dict get $means $clock_name]
+      if {$latency - $target > $port_skew} {
+        dict set late [get_full_name $cell] [list $clock_pin $latency $target "port $port_name"]
+      }
+    }
+  }
+
+  # Registers capturing a macro's read data
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clk1 [sta::find_pin [$inst getName]/clk1]
+    if {$clk1 eq "NULL"} continue
+    set clk1_latency [clock_latency $clk1]
+    if {$clk1_latency eq ""} continue
+    foreach cell [get_fanout -from [get_pins [$inst getName]/dout1*] -flat -only_cells -endpoints_only -trace_arcs enabled] {
+      set clock_pin [register_clock_pin $cell]
+      if {$clock_pin eq ""} continue
+      set latency [clock_latency $clock_pin]
+      if {$latency eq ""} continue
+      if {$latency - $clk1_latency > $capture_skew} {
+        dict set late [get_full_name $cell] [list $clock_pin $latency $clk1_latency "clk1 of [$inst getName]"]
+      }
+    }
+  }
+  puts "ECO finish: [dict size $late] registers clocked late against their reference"
+
+  # Each late register gets its own buffer from an earlier stage. Paths
+  # into it lose the time it moves, so it moves only where its setup slack
+  # keeps 0.1 ns of that.
+  dict for {name item} $late {
+    lassign $item clock_pin latency target reference
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set best ""
+    set best_error 0
+    foreach stage [lrange [clock_stages $iterm] 1 end] {
+      set arrival [clock_latency [sta::find_pin [$stage getName]]]
+      if {$arrival eq ""} continue
+      set error [expr {abs($arrival + $buffer_delay - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $stage
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      puts "ECO finish: $name ($reference) has no earlier clock stage, left as it is"
+      continue
+    }
+    set gain [expr {$latency - $best_arrival - $buffer_delay}]
+    set slack 1.0
+    foreach data_pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+      if {[get_property $data_pin is_clock]} continue
+      set pin_slack [get_property $data_pin slack_max]
+      if {$pin_slack ne "" && $pin_slack ne "INF"} {
+        set slack [expr {min($slack, $pin_slack)}]
+      }
+    }
+    if {$gain <= 0 || $slack < $gain + 0.1e-9} {
+      puts [format "ECO finish: %s (%s) at %+.0f ps, gain %.0f ps, setup slack %.0f ps, left as it is" \
+        $name $reference [expr {($latency - $target) * 1e12}] [expr {$gain * 1e12}] [expr {$slack * 1e12}]]
+      continue
+    }
+    lappend moves [list $iterm $best [format "%s (%s) at %+.0f ps moved to a new buffer from %s (%.3f ns), about %.0f ps earlier" \
+      $name $reference [expr {($latency - $target) * 1e12}] [$best getName] [expr {$best_arrival * 1e9}] [expr {$gain * 1e12}]]]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 set changed_cells {}
@@ -295,6 +444,52 @@ dict for {net_name net} $slow_nets {
 }
 puts "ECO finish: $resized drivers resized, $split nets split"
 
+# The late registers' new buffers, a pair for each stage that they are fed
+# from: a clkbuf_16 beside that stage's driver, so that the stage sees one
+# more input pin and no more wire, and a clkbuf_8 at the registers' centre
+# for their clock-pin slew. A single buffer beside the registers put the
+# wire on the stage, and the extra load made every register behind a
+# tap-chain stage later (up to +594 ps at ss), and a single one beside the
+# stage left 170 ps of slew at tt on the registers' pins (trials on run
+# r51's database).
+set moved_nets {}
+set moved_registers 0
+set by_stage {}
+foreach move $moves {
+  lassign $move iterm best message
+  dict lappend by_stage [$best getName] $move
+}
+set buffers 0
+proc new_clock_buffer {master name input x y} {
+  global block changed_cells
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed_cells $name
+  return $net
+}
+dict for {stage_name group} $by_stage {
+  incr buffers
+  set best [lindex $group 0 1]
+  lassign [[$best getInst] getLocation] x y
+  set wire_net [new_clock_buffer sky130_fd_sc_hd__clkbuf_16 eco_clock_${buffers}_feed [$best getNet] $x $y]
+  lassign [center_of [lmap move $group {lindex $move 0}]] x y
+  set leaf_net [new_clock_buffer sky130_fd_sc_hd__clkbuf_8 eco_clock_${buffers}_leaf $wire_net $x $y]
+  foreach move $group {
+    lassign $move iterm best message
+    lappend moved_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr moved_registers
+    puts "ECO finish: $message, eco_clock_$buffers"
+  }
+}
+puts "ECO finish: $moved_registers registers given an earlier clock by $buffers buffers"
+
 # Legalization of the new and resized cells alone
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize $changed_cells
@@ -309,6 +504,9 @@ foreach name $changed_cells {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach net $moved_nets {
+  dict set changed [$net getName] $net
 }
 puts "ECO finish: [llength $changed_cells] cells changed, [dict size $changed] nets to route again"
 dict for {name net} $changed {
