@@ -69,3 +69,5 @@ r50,6d3ceed,detailed route (rdn trial 50g with spare cells),,,,0,0,,r50_spare_ce
 r50,6d3ceed,metal-only ECO (rdn_revb on trial 50g's routed database; changed endpoints),3.829,0,0.986,,0,,r50_spare_cell_trials.rst
 r50,c955b4c,final (rdn trial 50g with spare cells; post-route ECO rounds' own reports),0.436,0,0.108,0,0,,r50_spare_cell_trials.rst
 r50,c955b4c,metal-only ECO (rdn_revb on trial 50g's final database; frozen passed),3.795,0,0.991,,0,,r50_spare_cell_trials.rst
+r51,f260980,global route (rdn; clean checkout),,,,0,,,r51_clean_checkout_fifo_reset_repair.rst
+r51,f260980,final (rdn; sign-off stopped at crossings FAIL and own clock check FAIL at ss),0.232,0,0.143,0,,,r51_clean_checkout_fifo_reset_repair.rst
