@@ -26,6 +26,11 @@ Resets
 source. Each must stay low for at least its minimum length (4 ``clk`` cycles
 and 4 ``axil_clk`` cycles, with the clock running). They may be applied alone
 or together. The specification's "Resets" section says what each one clears.
+``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``axil_rst_n`` through a
+gate, so the chip's constraints need a bound on that port-to-port path
+(``flow/constraints/rdn_func.sdc`` gives one ``axil_clk`` period, counting
+the bus output budget). The readies fall from the second ``axil_clk`` edge
+after the reset.
 
 Pixel links
 -----------

@@ -1,13 +1,12 @@
 Release notes 1.3
 =================
 
-Release 1.3 prepares ``rdn`` for a metal respin. Revision A gets spare cells
-in its base layers, and revision B becomes a metal-only ECO on revision A's
-final database: every cell, place, fill cell, the clock tree, the power grid
-and the pins stay the same, and only met1 to met4 and the vias between them
-change. The RTL stays frozen at 6ac4b9e, revision B's RTL and test patches
-are unchanged, and ``rdn``'s power goal of at most 82.0 mW binds both
-revisions. The compact derivative is released as in 1.1.
+Release 1.3 repairs two faults of the RTL of every level (``rdn``,
+``rdn_revb``, ``rdn_compact``, ``rdn_compact_revb``) and lays every level
+out again on the flows of releases 1.2 and 1.1. Revision B is made again on
+the new revision A by the same cell-adding ECO, from the same RTL and test
+patches. The locked limits are unchanged, ``rdn``'s power goal of at most
+82.0 mW included.
 
 Each release is rebuilt from its own commit: release 1.0 from 4c02559,
 release 1.1 from 64a29e7, release 1.2 from 63e7c30.
@@ -15,69 +14,67 @@ release 1.1 from 64a29e7, release 1.2 from 63e7c30.
 Status
 ------
 
-Release 1.3 is not released. Its flow is complete, and the trials of run
-r50 (runs/r50_spare_cell_trials.rst) built revision A with spares to a
-routed database with no router marker and ran the metal-only revision B on
-it (51 spares used, 87 nets rerouted, held layers unchanged, no antenna
-violation, changed endpoints +3.795 ns setup at ss and +0.991 ns hold at
-ff, sign-off's ``frozen`` passing on trial 50g's final database). Neither sign-off nor a clean ``make signoff`` of release 1.3 has run
-yet, so no level of 1.3 is signed off; releases 1.2 (``rdn``, ``rdn_revb``)
-and 1.1 (the derivative) stand. In trial 50d the derivative's clock-stage
-database came out equal to run r45's (``4_cts.odb`` e182680b) with the
-scripts of this release.
+Release 1.3 is not released and no level of it is signed off. Releases 1.2
+(``rdn``, ``rdn_revb``) and 1.1 (the derivative) remain the signed-off
+state, with both faults below.
+
+Run r51, a clean ``make signoff`` of the first form of the repair, stopped
+at two faults found in ``rdn``'s sign-off (runs/r51_clean_checkout_fifo_reset_repair.rst).
+Sign-off's ``crossings`` found ``axil_rst_n`` reaching the register file's
+registers through readies gated by the pin, and the own clock check missed
+at ss on a scan output register and on bank 8's read-capture registers. Both
+are mended, and run r52 (runs/r52_fifo_reset_repair.rst) builds the
+mended tree. ``runs/signoff.csv`` still holds release 1.2's rows, so
+sign-off's ``record`` compares 1.3 with 1.2 until a run of 1.3 renews them.
 
 What changed
 ------------
 
-- Spare cells (floorplan note, spare cells). ``flow/spares.tcl`` makes 40
-  groups, 1,038 cells in all: 2 in the ECO region, 9 in the channel beside
-  banks 3 and 5, one at the band-edge mouth of every other channel with two
-  ``buf_16``, and a 6 x 3 grid over the band. Each group has its own tie,
-  every input on it and every output on a one-pin net.
-  ``flow/spare_stubs.tcl`` draws each output's contact and a met1 pad
-  before detailed routing, and blockages keep the router off them until the
-  post-route ECO's last round (``flow/spare_blockages.tcl``).
-- Spare flops are stitched like every other flop, never at a chain's end.
-  Their five gates keep their places in the trunk and set no target for the
-  macros. Each gate's enable is the Q of a spare flop of its own group, D
-  tied low, so the gate closes at the first clock edge.
-- Revision B of ``rdn`` is a metal-only ECO (ECO notes, metal-only layout):
-  the patch is mapped onto the spare types and proved
-  (``eco/spare_map.py``), the spares and the disconnected decode keep their
-  revision A contacts, and only the changed nets are routed, with every
-  other net held. ``signoff/rdn_revb.toml`` keeps ``base_layers``,
-  ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
-  ``outline``, holds li1, mcon, via4 and met5, and allows no cell added,
-  removed, resized or moved.
-- The hand-off views carry arcs for the AXI4-Lite ports, timed against
-  ``clk`` with the two cycles of ``axil_clk`` (integration notes, register
-  bus); ``make targets`` proves that every bus register is on ``axil_clk``
-  alone.
+- Output FIFO (specification, Output). A stall of ``m_axis_tready`` of 14
+  to 16 beats overflowed the 16-entry FIFO, although the integration notes
+  allow 16. The FIFO now has 19 entries, the ``m_axis`` register one of
+  them, and admits a beat while at most 17 are in use, counted before the
+  offer. A 16-clock stall loses nothing and a 17-clock stall overflows, with
+  the forced ``tlast`` and the discard as before. K stays 39 clocks. About
+  45 more flops.
+- Bus outputs in an AXI4-Lite reset (specification, Resets). ``bvalid`` and
+  ``rvalid`` stayed high for up to three ``axil_clk`` edges after
+  ``axil_rst_n`` fell. Both are now gated by the pin, so they are low from
+  its fall until the reset ends. The readies follow the synchronized reset
+  and are low from the second ``axil_clk`` edge after the fall. Every
+  register keeps the synchronized reset.
+- Constraints. The new port-to-port paths from ``axil_rst_n`` to ``bvalid``
+  and ``rvalid`` get a bound with a written reason in the functional, shift
+  and view constraints (one ``axil_clk`` period counting the bus output
+  budget, one scan period in shift mode). ``scripts/check_bus_clock.tcl``
+  accepts ``axil_rst_n`` as a startpoint at those two outputs only.
+- Post-route finishing round (floorplan note, clock trunk of release 1.2).
+  In its second pass a port register more than 250 ps after its clock's
+  mean, or a register capturing a macro's read data more than 450 ps after
+  the macro's ``clk1``, gets an earlier clock from a new buffer pair.
+- Tests. The locked testbench checks the 19-entry FIFO, a 16-clock stall in
+  mid line and ``bvalid`` and ``rvalid`` low while ``axil_rst_n`` is low.
+  The unit benches of the register file and the output stage check the
+  same rules and the readies' edge, and their selftests catch 24 broken
+  copies.
+- ``rdn`` has no spare cells, and its revision B is the cell-adding ECO, as
+  in release 1.2. The spare-cell and metal-only scripts stay in the tree
+  outside the build (ECO notes, metal-only layout). They run at commit
+  cc9033f.
 
-Masks that revision B changes
------------------------------
+Interface change
+----------------
 
-From the ECO's own record of the shapes that it wrote (``shapes.rpt`` of
-``flow/eco_metal_route.tcl``), for ``make revb-layout`` on the final
-database of trial 50g of run r50: revision B changes the masks of met1,
-via, met2, via2, met3, via3 and met4, and leaves li1, mcon, via4 and met5 as
-revision A has them, with every cell, fill cell and port in place.
-Sign-off's ``frozen`` passed on that pair (11 of 11 items, no cell added,
-removed, resized or moved). These are the figures of a trial; the release
-run must confirm them.
+The hand-off views of 1.3 will carry arcs from ``axil_rst_n`` to
+``s_axil_bvalid`` and ``s_axil_rvalid``. They are not written yet, so their
+comparison with release 1.2's views is open.
 
-=======  =====  =======
-layer    added  removed
-=======  =====  =======
-li1      0      0
-mcon     0      0
-met1     1,384  933
-via      370    281
-met2     752    600
-via2     64     70
-met3     127    155
-via3     9      16
-met4     18     26
-via4     0      0
-met5     0      0
-=======  =====  =======
+Open items
+----------
+
+- A whole sign-off of every level of 1.3, ``record`` rows of 1.3, the
+  hand-off views and their comparison with 1.2's, and ``signoff run
+  --release``.
+- Release 1.2's open items stand: the release bar for mutants (24 of 30 with
+  the main testbench alone, bar 26), mutant 11, metal fill, the mean
+  insertion at ss over the plan's aim, and the derivative's insertion.

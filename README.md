@@ -13,7 +13,7 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![rdn of release 1.2, routed with its clock trunk, run r49](runs/layout.png)
 
-![rdn with the spare cells of release 1.3, routed, trial 50g of run r50](runs/layout_r50.png)
+![rdn with spare cells, routed, trial 50g of run r50 (commit cc9033f, not in the current build)](runs/layout_r50.png)
 
 ![compact derivative, routed, run r45](runs/layout_compact.png)
 
@@ -25,30 +25,29 @@ doc/floorplan_compact.rst.
 
 ## Status
 
-**Release 1.3** (spare cells in `rdn`'s base layers and a metal-only
-revision B; release notes 1.3) is **in progress and not released**. Its
-flow is complete. Trial 50g of run r50 (runs/r50_spare_cell_trials.rst,
-picture runs/layout_r50.png with the spare groups framed) built revision A
-with its 1,038 spare cells to a final database: no router marker, the own
-clock check passing at ss, tt and ff (mean insertion 4.229 / 2.379 / 1.620
-ns, worst port register -199 ps at ss), setup +0.436 ns at ss and hold
-+0.108 ns at ff in the post-route ECO's last rounds. `make revb-layout`
-then built the metal-only revision B on it: 51 spares used, 87 nets
-rerouted, no cell added, removed, resized or moved, met1 to met4 and via to
-via3 changed, li1, mcon, via4 and met5 unchanged, no antenna violation,
-changed endpoints +3.795 ns setup (ss) and +0.991 ns hold (ff). Sign-off's
-`frozen` passed on that pair (11 of 11) and the channel check passed (91
-cells with changed connections, none outside the ECO area). No whole
-sign-off and no clean `make signoff` of release 1.3 have run, so releases
-1.2 and 1.1 below remain the signed-off state. The figures of 1.3 come from
-trial folders with the scripts of commits 6d3ceed to c955b4c; commit
-244c666 then holds the spare gates FIRM before the tree, not yet in a whole
-run.
+**Release 1.3** (repair of the output FIFO and of the bus outputs in an
+AXI4-Lite reset, every level laid out again; release notes 1.3) is **in
+progress and not released**, and no level of it is signed off. The RTL of
+all four levels changes: the output FIFO has 19 entries, so a 16-clock
+stall of `m_axis_tready` loses nothing, and `s_axil_bvalid` and
+`s_axil_rvalid` are low whenever `axil_rst_n` is low. `rdn` is built on
+release 1.2's flow, without spare cells, and its revision B by the
+cell-adding ECO. The spare-cell and metal-only scripts stay in the tree
+outside the build and CI; they run at commit cc9033f (runs/r50_spare_cell_trials.rst).
+
+Run r51 (runs/r51_clean_checkout_fifo_reset_repair.rst), a clean `make
+signoff` of the first form of the repair, was stopped when `rdn`'s
+sign-off failed `crossings` (the pin reached the register file through
+pin-gated readies; the readies now follow the synchronized reset alone)
+and the own clock check missed at ss (the finishing round now gives late
+port and capture registers an earlier clock). Run r52 builds the mended
+tree (runs/r52_fifo_reset_repair.rst). `runs/signoff.csv` still holds
+release 1.2's rows, so `record` fails until a run of 1.3 renews them.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
 at most 82.0 mW at the workload; release notes 1.2) is **signed off at all
-four levels** by one `make signoff` on a fresh clone of commit 63e7c30 with
+four levels**, with both faults that release 1.3 repairs, by one `make signoff` on a fresh clone of commit 63e7c30 with
 `build/` on an empty folder (run r49, runs/r49_clean_checkout_release_1_2.rst,
 3 h 13 min), with every own check passing. Release 1.2 is commit 63e7c30;
 release 1.0 is rebuilt from 4c02559 and release 1.1 from 64a29e7. The
@@ -138,7 +137,7 @@ SRAMs' typical-only model and are estimates.
   the antenna diode), 0 moved, 27 removed, none outside the channels;
   setup +0.338 ns, hold +0.144 ns; scan shift 9 of 9.
 
-**RTL freeze** holds: the RTL of commit 6ac4b9e is unchanged. Release 1.0's
+**RTL freeze**: releases 1.0 to 1.2 have the RTL of commit 6ac4b9e. Release 1.3 changes it in two places, the output FIFO's depth and the response valids' reset, and nothing else. Release 1.0's
 outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 1,852.32 um (6,839,543 um2), and the derivative's at a core of 3,681.38 x
 1,340.96 um in a die of 3,692.42 x 1,351.84 um (4,991,561 um2). The locked
@@ -258,10 +257,8 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
-| release 1.3 not built clean | no `make signoff` and no sign-off of release 1.3 have run; trials of run r50 only | seven trials of revision A (50a to 50g) were needed before the spares routed cleanly; the last one's post-route ECO rounds were still running at this landing |
-| spare gates move in the clock stage | `spare_gate_mouth1s` went from (738.3, 443.4) to (414.9, 859.5) um between placement and the tree (trial 50d), three other band gates moved too; the ECO region's gate stayed in the region | the tree builder (`clock_tree_synthesis`) moves clock gates toward their sinks, the unpacker's gate too; run on trial 50d's placed database alone it moved that gate to (421.1, 858.1) um, and with the gate FIRM it left it in place. `flow/spare_gates.tcl` now holds the spare gates FIRM before the tree, not yet in a whole run |
-| metal-only revision B not signed off | on trial 50g's final database sign-off's `frozen` passed (cells added, removed, resized and moved 0; `nets_rerouted` 3,141 against the ECO's own 87, not yet explained); `equiv`, DRC, LVS, antenna, slack and power of `rdn_revb` have not run | revision A's final database of release 1.3 was ready only at the end of this session |
-| power margin of release 1.3 | not measured by sign-off; tree-stage estimate 50.8 mW against 51.3 mW for release 1.2's tree | the spare gates close at the first clock edge, so only their clock inputs and leakage cost power |
+| release 1.3 not signed off | run r51 stopped at `crossings` and the own clock check (mended); run r52 of the mended tree not finished at this landing; no `record` rows, hand-off views or `--release` run of 1.3 | the first form of the repair gated the readies by the asynchronous pin, and a late tap in the line-buffer unit held a scan output register and bank 8's capture registers |
+| spare cells and metal-only revision B | not in the build; trial 50g of run r50 at commit cc9033f (`frozen` passed, `nets_rerouted` 3,141 against the ECO's own 87, not explained; no whole sign-off) | the release that asked for them ended without one |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
 | release bars | `signoff run --release` fails `mutants` at every level, every other check passing: 24 of 30 with the main testbench alone, bar 26 (runs/release_r17.rst for release 1.0; runs/release_r45.rst for all four levels of 1.1; runs/release_r49.rst for all four levels of 1.2) | the white-box testbench does not count at a release, and none of the six survivors (5, 11, 16, 20, 21, 27) showed a port difference in simulation: three hold a clock gate open, one clears a capture bit after the word is taken, two add bank reads that no output uses; sign-off's proof left them undecided, also at `patience` = 10; the testbench is locked for releases 1.1 and 1.2 |
@@ -272,7 +269,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 Hand-off views of release 1.2's `rdn` and `rdn_revb` come from run r49
 (`make handoff-level` in its clean checkout; Liberty views compared with
-release 1.0's in its record). The derivative's are run r45's
+release 1.0's in its record). Release 1.3 has no hand-off views yet. The derivative's are run r45's
 (runs/handoff_r45.rst), whose databases run r49 repeated; release 1.0's are
 those of run r17 (runs/handoff_r17.rst).
 
@@ -288,7 +285,7 @@ NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed and 12 min 36 s of 3746595 with the spare cells (runs/ci_time.rst) |
+| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed and 12 min 36 s of 3746595 with the spare cells, 31 min 30 s of 4bc11d4 beside a whole `make signoff` (runs/ci_time.rst) |
 | `make signoff` | every level from a clean checkout, the two outlines side by side (each writes `build/signoff_LEVEL.log`): the flow to GDS with the post-route ECO, `signoff run signoff/LEVEL.toml`, the own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/LEVEL_revb.toml`, its channel check and its scan shift |
 | `make LEVEL=rdn_compact TARGET` | any target below on the compact derivative, in `build/rdn_compact` (revision B in `build/rdn_compact_revb`); without `LEVEL` the target works on `rdn` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each runs again only when the content of its inputs changes |
