@@ -71,3 +71,4 @@ r50,c955b4c,final (rdn trial 50g with spare cells; post-route ECO rounds' own re
 r50,c955b4c,metal-only ECO (rdn_revb on trial 50g's final database; frozen passed),3.795,0,0.991,,0,,r50_spare_cell_trials.rst
 r51,f260980,global route (rdn; clean checkout),,,,0,,,r51_clean_checkout_fifo_reset_repair.rst
 r51,f260980,final (rdn; sign-off stopped at crossings FAIL and own clock check FAIL at ss),0.232,0,0.143,0,,,r51_clean_checkout_fifo_reset_repair.rst
+r52,aa722bf,final (rdn; sign-off FAIL on record alone; own checks pass),0.411,0,0.118,0,0,469191,r52_fifo_reset_repair.rst

@@ -2,19 +2,19 @@ name,figure,value
 rdn,bench_cycles,72522
 rdn,bench_latency_extra_clocks,39
 rdn,bench_throughput_pct,100
-rdn,cell_area_um2,465105
+rdn,cell_area_um2,469191
 rdn,core_area_um2,6.77904e+06
 rdn,die_area_um2,6.83954e+06
-rdn,excepted_endpoints,1724
-rdn,exceptions,8
-rdn,hold_slack_ns,0.161796
-rdn,max_delays_ns,52.12
+rdn,excepted_endpoints,1762
+rdn,exceptions,10
+rdn,hold_slack_ns,0.118222
+rdn,max_delays_ns,76.36
 rdn,period_ns,12.12
-rdn,power_mw,81.3898
-rdn,setup_slack_ns,0.405241
-rdn,synth_cells,40500
-rdn,timed_endpoints,29549
-rdn,wire_length_um,2.2875e+06
+rdn,power_mw,81.9154
+rdn,setup_slack_ns,0.411094
+rdn,synth_cells,40802
+rdn,timed_endpoints,29823
+rdn,wire_length_um,2.3085e+06
 rdn_compact,bench_cycles,72522
 rdn_compact,bench_latency_extra_clocks,39
 rdn_compact,bench_throughput_pct,100

@@ -40,8 +40,10 @@ signoff` of the first form of the repair, was stopped when `rdn`'s
 sign-off failed `crossings` (the pin reached the register file through
 pin-gated readies; the readies now follow the synchronized reset alone)
 and the own clock check missed at ss (the finishing round now gives late
-port and capture registers an earlier clock). Run r52 builds the mended
-tree (runs/r52_fifo_reset_repair.rst). `runs/signoff.csv` still holds
+port and capture registers an earlier clock). Run r52 (runs/r52_fifo_reset_repair.rst) built the mended tree: `rdn`
+fails `record` alone (81.915 mW, own checks pass), `rdn_revb` fails slew
+(0.715 ns), power (82.059 mW) and `record`, and `rdn_compact` fails on one
+open net. `runs/signoff.csv` still holds
 release 1.2's rows, so `record` fails until a run of 1.3 renews them.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
