@@ -109,7 +109,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call hash_inputs,$< $(addprefix $(ROOT)/flow/,route.mk route.tcl antenna.tcl place.tcl) $(call level_hooks,$(ROUTE_HOOKS)))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/$(SIGNOFF_CONFIG) $(call level_hooks,$(ECO_HOOKS)))
+	$(call hash_inputs,$< $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/$(SIGNOFF_CONFIG) $(call level_hooks,$(ECO_HOOKS)))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call hash_inputs,$<)

@@ -67,6 +67,7 @@ proc unchanged {inst} {
     [dict get $::before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
 
+source $::env(RDN_ROOT)/flow/eco_common.tcl
 report_state "start"
 remove_fillers
 set ::before [snapshot]
@@ -94,7 +95,6 @@ if {$round eq "setup"} {
   # moved rather than removed, because
   # repair_antennas numbers its diodes by count and crashed (signal 11 in
   # setDiodeLoc) on a name that was still taken.
-  source $::env(RDN_ROOT)/flow/eco_common.tcl
   set areas [allowed_areas $block]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {10 * $dbu}]
@@ -329,7 +329,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "ECO %s %s: %d cells added, %d nets to route again" $round $pass $added [dict size $changed]]
+# Nets that the repair left without a wire, changed cells or not
+set unwired 0
+foreach net [unwired_nets $block] {
+  if {![dict exists $changed [$net getName]]} {
+    dict set changed [$net getName] $net
+    incr unwired
+    puts "ECO $round $pass: [$net getName] has no wire and is routed again"
+  }
+}
+puts [format "ECO %s %s: %d cells added, %d nets to route again, %d of them without a wire" \
+  $round $pass $added [dict size $changed] $unwired]
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

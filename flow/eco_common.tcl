@@ -148,3 +148,20 @@ proc eco_detailed_route {block arguments} {
     }
   }
 }
+
+# Signal nets with two or more pins and no wire. On a routed database every
+# such net has one, so after an edit they are nets that the edit stripped.
+# In run r52's derivative the hold round's repair_timing found one endpoint,
+# kept no change, and left u_linebuf/bank_read_data[113] without its wire;
+# the round routed only the nets of changed cells, and the net stayed open.
+proc unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

@@ -508,6 +508,12 @@ foreach name $changed_cells {
 foreach net $moved_nets {
   dict set changed [$net getName] $net
 }
+foreach net [unwired_nets $block] {
+  if {![dict exists $changed [$net getName]]} {
+    dict set changed [$net getName] $net
+    puts "ECO finish: [$net getName] has no wire and is routed again"
+  }
+}
 puts "ECO finish: [llength $changed_cells] cells changed, [dict size $changed] nets to route again"
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {

@@ -272,6 +272,7 @@ if {$region eq "NULL" || $group eq "NULL"} {
 }
 set region_box [lindex [$region getBoundaries] 0]
 set region_x [expr {([$region_box xMin] + [$region_box xMax]) / 2}]
+set dbu_micron [$block getDbUnitsPerMicron]
 set region_y [expr {([$region_box yMin] + [$region_box yMax]) / 2}]
 
 proc eco_name {name} {
@@ -381,6 +382,29 @@ proc compare_distance {first second} {
   return [expr {$first_distance < $second_distance ? -1 : $first_distance > $second_distance}]
 }
 
+# A revision A net whose driver is a gate of drive 1 more than 100 um from
+# the region is not reused: the copied gate is taken instead. The tap rule
+# below hangs a branch to the nearest channel point on such a driver, and on
+# run r52's database the nand2_1 of _033_, 225 um from the channel at the
+# north foot of the bus channel, gave 0.715 ns of slew at ss at the tap and
+# at its own loads (limit 0.5). Registers, ports and buffers of drive 2 or
+# more are reused as before.
+proc weak_far_driver {net} {
+  global dbu_micron
+  set driver [net_driver $net]
+  if {$driver eq "" || [string match *dbBTerm $driver]} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[is_source $inst] || [driver_distance $net] < 100 * $dbu_micron} {
+    return 0
+  }
+  if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> drive]} {
+    return 0
+  }
+  return [expr {$drive <= 1}]
+}
+
 proc copy_net {revb_net} {
   global copied_nets touched_nets
   if {[info exists copied_nets($revb_net)]} {
@@ -389,9 +413,12 @@ proc copy_net {revb_net} {
   set same [$::block findNet [$revb_net getName]]
   if {$same ne "NULL" && [net_value $same] == [net_value $revb_net]} {
     set net [nearest_copy $same]
-    set copied_nets($revb_net) $net
-    lappend touched_nets [$net getName]
-    return $net
+    if {![weak_far_driver $net]} {
+      set copied_nets($revb_net) $net
+      lappend touched_nets [$net getName]
+      return $net
+    }
+    puts "  not reused: [$net getName] for [$revb_net getName] (weak far driver)"
   }
   set driver [net_driver $revb_net]
   if {$driver eq ""} {
@@ -405,12 +432,17 @@ proc copy_net {revb_net} {
   }
   set key [function_key $revb_net]
   if {$key ne "" && [dict exists $::known_functions $key]} {
-    set nets [lsort -command compare_distance [dict get $::known_functions $key]]
-    set net [nearest_copy [lindex $nets 0]]
-    puts "  reused: [$net getName] for [$revb_net getName]"
-    set copied_nets($revb_net) $net
-    lappend touched_nets [$net getName]
-    return $net
+    foreach candidate [lsort -command compare_distance [dict get $::known_functions $key]] {
+      set net [nearest_copy $candidate]
+      if {[weak_far_driver $net]} {
+        puts "  not reused: [$net getName] for [$revb_net getName] (weak far driver)"
+        continue
+      }
+      puts "  reused: [$net getName] for [$revb_net getName]"
+      set copied_nets($revb_net) $net
+      lappend touched_nets [$net getName]
+      return $net
+    }
   }
   copy_inst [$driver getInst]
   return $copied_nets($revb_net)
@@ -597,6 +629,17 @@ foreach name [lsort -unique $touched_nets] {
   if {$near && [llength $new_loads] < 2} continue
   lassign [nearest_point $x $y $region_boxes $region_margin] region_distance near_x near_y
   lassign [nearest_point $x $y $channel_areas $tap_margin] channel_distance tap_x tap_y
+  # The branch leaves the net where the net comes nearest to a channel, at
+  # the driver or at one of its revision A loads.
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] in $added || [is_diode $iterm]} continue
+    set box [[$iterm getInst] getBBox]
+    lassign [nearest_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      $channel_areas $tap_margin] load_distance load_x load_y
+    if {$load_distance < $channel_distance} {
+      lassign [list $load_distance $load_x $load_y] channel_distance tap_x tap_y
+    }
+  }
   set tap_name [eco_name $name]_tap
   if {$near || $region_distance <= $channel_distance} {
     set load_net [eco_buffer $tap_name [expr {$near ? "buf_4" : "buf_8"}] $near_x $near_y 1 $net]
