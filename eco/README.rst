@@ -134,6 +134,19 @@ database ten nets come from revision A, eight of them in the crossbar, so
 then reach the region through the repeaters that revision A already runs
 down the band, and no copied gate loads an unpacker flop.
 
+A net whose driver is a gate of drive 1 more than 100 um from the region
+is not reused: its gate is copied, and the copy's inputs go through the
+same rules. On run r52's database the cone reused ``_033_``, the output of
+a ``nand2_1`` in the band about 225 um from the nearest channel point, and
+the tap's branch gave 0.715 ns of slew at ss at that gate's pins (sign-off
+``electrical``, limit 0.5). With the gate and the two gates before it
+copied, the trial on the same database tapped the ``sdfxtp_2`` of
+``u_unpack/line_row[4]`` instead, and sign-off read 0.528 ns there: the
+branch from the band to the channel is too long for that flop. Revision A's
+finishing round therefore gives the row counter ``u_unpack/line_row``, which
+the revision B decode reads, the drive-4 flop (``RDN_REVB_SOURCE_REGISTERS``
+in the level settings); on the same parasitics ``sdfxtp_4`` gave 0.323 ns.
+
 Taps. A copied gate on a far revision A net hangs a long branch on its
 driver. On run r07's database such a branch loaded the ``sdfxtp_1`` of
 ``line_row[9]`` with 168 fF and missed setup at ss by 1.29 ns, and with
@@ -152,6 +165,10 @@ far, nearer another channel              ``buf_2`` at the channel's nearest
                                          point, a ``buf_16`` beside it, and
                                          a ``buf_8`` in the region
 =======================================  ===================================
+
+The channel point is the one nearest the net's driver or any of its
+revision A loads, whichever is nearer, since the branch leaves the net at
+that pin.
 
 The near buffers come from run r10's database, where five copied loads on
 the ``nor4_4`` of ``u_linebuf/u_pack_b/_1730_`` gave 1.02 ns of slew at ss.

@@ -317,6 +317,36 @@ global_route -start_incremental
 set changed_cells {}
 set resized 0
 set split 0
+
+# Registers that revision B reads from the band
+# Revision B's ECO may add cells only in the macro channels, so a revision
+# A register that its cone reads gets a branch from the band to the nearest
+# channel point. On run r52's database the branch of about 205 um gave the
+# sdfxtp_2 of u_unpack/line_row[4] 0.545 ns of slew at ss (ECO trial, limit
+# 0.5), and the same parasitics with sdfxtp_4 gave 0.323 ns. A level names
+# such registers in RDN_REVB_SOURCE_REGISTERS (glob patterns of instance
+# names), and the first pass gives each the drive-4 flop of its kind.
+if {$pass == 1 && [info exists ::env(RDN_REVB_SOURCE_REGISTERS)]} {
+  foreach pattern $::env(RDN_REVB_SOURCE_REGISTERS) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      incr found
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sky130_fd_sc_hd__s?dfxtp)_([0-9]+)$} $master -> family drive]} {
+        error "$pattern matches [$inst getName], a $master, which is no flop of the dfxtp kind"
+      }
+      if {$drive >= 4} continue
+      $inst swapMaster [[ord::get_db] findMaster ${family}_4]
+      lappend changed_cells [$inst getName]
+      incr resized
+      puts "ECO finish: revision B source [$inst getName] $master to ${family}_4"
+    }
+    if {!$found} {
+      error "no instance matches revision B source pattern $pattern"
+    }
+  }
+}
 dict for {net_name net} $slow_nets {
   set driver ""
   set loads {}

@@ -25,6 +25,9 @@ export RDN_TRUNK_CLONE = 1
 # between release 1.0's slew and hold rounds (flow/eco_finish.tcl), for the
 # trunk's long wires and any detour of a macro clock wire
 export RDN_ECO_FINISH_TCL = $(ROOT)/flow/eco_finish.tcl
+# The row counter that revision B's decode reads, given drive 4 by the
+# finishing round, since revision B taps it from the band (flow/eco_finish.tcl)
+export RDN_REVB_SOURCE_REGISTERS = u_unpack/line_row*
 
 # Revision B: the derivative's finishing scripts, repeaters on the ECO's
 # slow nets and a layer hop for antenna violations at gates outside the

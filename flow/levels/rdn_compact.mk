@@ -56,6 +56,9 @@ export RDN_TRUNK_CLONE = 0
 # Post-route ECO: a last slew round on sign-off's parasitics between
 # release 1.0's slew and hold rounds (flow/eco_finish.tcl)
 export RDN_ECO_FINISH_TCL = $(ROOT)/flow/eco_finish.tcl
+# The row counter that revision B's decode reads, given drive 4 by the
+# finishing round, since revision B taps it from the band (flow/eco_finish.tcl)
+export RDN_REVB_SOURCE_REGISTERS = u_unpack/line_row*
 
 # Revision B: repeaters on the ECO's slow nets (flow/eco_revb_repeat.tcl),
 # then a layer hop for antenna violations at gates outside the channels
