@@ -23,9 +23,15 @@ at two faults found in ``rdn``'s sign-off (runs/r51_clean_checkout_fifo_reset_re
 Sign-off's ``crossings`` found ``axil_rst_n`` reaching the register file's
 registers through readies gated by the pin, and the own clock check missed
 at ss on a scan output register and on bank 8's read-capture registers. Both
-are mended, and run r52 (runs/r52_fifo_reset_repair.rst) builds the
-mended tree. ``runs/signoff.csv`` still holds release 1.2's rows, so
-sign-off's ``record`` compares 1.3 with 1.2 until a run of 1.3 renews them.
+are mended. Run r52 (runs/r52_fifo_reset_repair.rst) left an open net in
+the derivative, slow pins and a power miss of 59 uW in ``rdn_revb``, and
+``record``. Their causes are mended (runs/r53_r54_fifo_reset_repair.rst),
+and run r54 of commit 927f053 showed the next ones: the finishing round's
+split of a clock net over 0.48 ns at ss breaks ``rdn``'s port skew (0.603
+ns, bound 0.5) and the derivative's setup (-0.283 ns), and the derivative's
+revision B ECO put four tap buffers outside the channels.
+``runs/signoff.csv`` holds ``rdn``'s rows of run r52 and release 1.2's
+rows of the other levels.
 
 What changed
 ------------
@@ -52,6 +58,14 @@ What changed
   In its second pass a port register more than 250 ps after its clock's
   mean, or a register capturing a macro's read data more than 450 ps after
   the macro's ``clk1``, gets an earlier clock from a new buffer pair.
+- Post-route ECO (floorplan note, post-route ECO). Every round routes again
+  the nets that a repair left without a wire. The tree stage repairs hold
+  with 0.1 ns (523 hold buffers in ``rdn`` against 2,353 at 0.2 ns), and
+  the first finishing pass gives the row counter ``u_unpack/line_row``
+  drive 4 for revision B's taps.
+- Revision B (ECO notes, reuse and taps). A revision A net whose driver is
+  a drive-1 gate more than 100 um from the region is not reused; its gate
+  is copied.
 - Tests. The locked testbench checks the 19-entry FIFO, a 16-clock stall in
   mid line and ``bvalid`` and ``rvalid`` low while ``axil_rst_n`` is low.
   The unit benches of the register file and the output stage check the

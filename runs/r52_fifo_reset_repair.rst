@@ -21,5 +21,13 @@ earlier stage's inputs changed.
   mW, at most 82.0) and ``record``. Not investigated.
 - ``rdn_compact``: SIGNOFF FAIL; failed ``routing`` and ``lvs`` on one open
   net (``u_linebuf/bank_read_data[113]``, the detailed router left it in
-  three pieces) and ``record``. Not investigated. Its revision B was in
-  sign-off when this record was written.
+  three pieces) and ``record``.
+- ``rdn_compact_revb``: SIGNOFF FAIL, 30 passed, failed ``record`` alone.
+  The whole ``make signoff`` took 17,758 s.
+
+The three failures were read afterwards on these databases (run r53's
+record gives the trials): the open net is one that the hold round's
+repair left without its wire while it changed no cell, the slow pins of
+revision B hang on a tap branch from a ``nand2_1`` in the band, and
+revision B's power is revision A's plus 0.144 mW, most of it in the
+macros' own power.

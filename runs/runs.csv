@@ -72,3 +72,6 @@ r50,c955b4c,metal-only ECO (rdn_revb on trial 50g's final database; frozen passe
 r51,f260980,global route (rdn; clean checkout),,,,0,,,r51_clean_checkout_fifo_reset_repair.rst
 r51,f260980,final (rdn; sign-off stopped at crossings FAIL and own clock check FAIL at ss),0.232,0,0.143,0,,,r51_clean_checkout_fifo_reset_repair.rst
 r52,aa722bf,final (rdn; sign-off FAIL on record alone; own checks pass),0.411,0,0.118,0,0,469191,r52_fifo_reset_repair.rst
+r53,1a71e0e,route (both outlines; clean checkout; stopped in rdn's hold round),,,,,,,r53_r54_fifo_reset_repair.rst
+r54,927f053,final (rdn; resumed on r53's routed databases; clocks FAIL port skew 0.603 ns),0.226,0,0.163,0,,,r53_r54_fifo_reset_repair.rst
+r54,927f053,final (rdn_compact; slack FAIL setup at ss; record FAIL),-0.283,0.283,0.080,0,0,444397,r53_r54_fifo_reset_repair.rst

@@ -13,6 +13,8 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![rdn of release 1.2, routed with its clock trunk, run r49](runs/layout.png)
 
+![rdn of release 1.3 in progress, run r54 (commit 927f053, not signed off)](runs/layout_r54.png)
+
 ![rdn with spare cells, routed, trial 50g of run r50 (commit cc9033f, not in the current build)](runs/layout_r50.png)
 
 ![compact derivative, routed, run r45](runs/layout_compact.png)
@@ -35,16 +37,32 @@ release 1.2's flow, without spare cells, and its revision B by the
 cell-adding ECO. The spare-cell and metal-only scripts stay in the tree
 outside the build and CI; they run at commit cc9033f (runs/r50_spare_cell_trials.rst).
 
-Run r51 (runs/r51_clean_checkout_fifo_reset_repair.rst), a clean `make
-signoff` of the first form of the repair, was stopped when `rdn`'s
-sign-off failed `crossings` (the pin reached the register file through
-pin-gated readies; the readies now follow the synchronized reset alone)
-and the own clock check missed at ss (the finishing round now gives late
-port and capture registers an earlier clock). Run r52 (runs/r52_fifo_reset_repair.rst) built the mended tree: `rdn`
-fails `record` alone (81.915 mW, own checks pass), `rdn_revb` fails slew
-(0.715 ns), power (82.059 mW) and `record`, and `rdn_compact` fails on one
-open net. `runs/signoff.csv` still holds
-release 1.2's rows, so `record` fails until a run of 1.3 renews them.
+Run r51 (runs/r51_clean_checkout_fifo_reset_repair.rst) stopped at
+sign-off's `crossings` and the own clock check (both mended). Run r52
+(runs/r52_fifo_reset_repair.rst): `rdn` failed `record` alone, `rdn_revb`
+slew (0.715 ns) and power (82.059 mW), `rdn_compact` one open net, and
+`rdn_compact_revb` `record` alone. Commits 1a71e0e and 927f053 mend those
+causes (runs/r53_r54_fifo_reset_repair.rst): every ECO round routes nets
+that a repair left without a wire; revision B copies gates behind weak far
+drivers, and revision A's finishing round gives the row counter that
+revision B taps drive 4; the tree stage repairs hold with 0.1 ns, which
+took the tree's hold buffers from 2,353 to 523. Run r54, `make signoff` of
+commit 927f053 resumed on run r53's routed databases (not a clean
+checkout), is the latest: at this landing `rdn`'s sign-off
+had failed `clocks` alone among the checks finished (port skew 0.603 ns at
+ss against 0.5: the finishing round split the clock input net, over 0.48 ns at
+ss, ahead of one of its two loads and made 13 of 313 port registers late
+or early), with setup +0.226 ns at ss, hold +0.163 ns at ff and 619 hold
+buffers; `record` cannot pass against the old rows. `rdn_compact` failed
+`slack` (setup -0.283 ns at ss, `u_reset_sync/stage2_n` to the output
+stage's clock gate, after the same kind of split on the reset synchronizer's clock
+net) and `record`, with routing and LVS clean and 78.80 mW; its revision B
+stopped in the ECO, whose legalizer put four of the copied taps' buffers
+outside the channels. `rdn_revb` was not yet laid out. Commit 927f053 is
+the head of the flow; these causes are open.
+`runs/signoff.csv` holds `rdn`'s rows of run r52 and release 1.2's rows
+of the other levels, so `record` fails until a run of this layout renews
+them.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
@@ -259,7 +277,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
-| release 1.3 not signed off | run r51 stopped at `crossings` and the own clock check (mended); run r52 of the mended tree not finished at this landing; no `record` rows, hand-off views or `--release` run of 1.3 | the first form of the repair gated the readies by the asynchronous pin, and a late tap in the line-buffer unit held a scan output register and bank 8's capture registers |
+| release 1.3 not signed off | run r54 (927f053, resumed on run r53's routed databases): `rdn` port skew 0.603 ns at ss (bound 0.5), `rdn_compact` setup -0.283 ns at ss, `rdn_compact_revb` ECO stopped (four tap buffers outside the channels), `rdn_revb` not finished at this landing; no `record` rows, hand-off views or `--release` run of 1.3 | the post-route finishing round splits a clock net over 0.48 ns at ss ahead of one of its loads, which delays that branch (runs/r53_r54_fifo_reset_repair.rst); revision B's copied cones put more taps at one channel mouth than it holds |
 | spare cells and metal-only revision B | not in the build; trial 50g of run r50 at commit cc9033f (`frozen` passed, `nets_rerouted` 3,141 against the ECO's own 87, not explained; no whole sign-off) | the release that asked for them ended without one |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
