@@ -389,6 +389,14 @@ module rdn #(
 
   assign inverse_valid = result_line & result_output;
 
+  // m_axis_tvalid is low whenever rst_n is low, from the pin itself, because
+  // the synchronized reset reaches the output register two to three clk
+  // edges late. The FIFO and the activity hold stay on the register and on
+  // the synchronized reset alone, so no other register sees the pin.
+  logic output_valid;
+
+  assign m_axis_tvalid = output_valid & rst_n;
+
   rdn_inverse u_inverse (
     .clk           (inverse_clk),
     .reset         (core_reset),
@@ -401,7 +409,7 @@ module rdn #(
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (output_valid),
     .m_axis_tready (m_axis_tready),
     .overflow_event(overflow_event)
   );
@@ -435,7 +443,7 @@ module rdn #(
   assign lift_active    = stream_valid | lift_hold != '0;
   assign linebuf_active = linebuf_busy;
   assign detail_active  = detail_valid | detail_hold != '0;
-  assign inverse_active = inverse_valid | inverse_hold != '0 | m_axis_tvalid;
+  assign inverse_active = inverse_valid | inverse_hold != '0 | output_valid;
 
   // scan chains are stitched in the flow
   assign scan_out = '0;

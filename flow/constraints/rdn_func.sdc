@@ -114,8 +114,8 @@ set_false_path -hold -from $reset_ports
 # With test_mode open in the implementation flow, the reset ports also reach
 # the bus outputs through the synchronizer bypass, which only shift mode
 # uses. Those paths get the shift bound, except at the outputs that the
-# pin gates directly, whose bound below holds in the flow too.
-set reset_output_names {s_axil_bvalid s_axil_rvalid}
+# pin gates directly, whose bounds below hold in the flow too.
+set reset_output_names {s_axil_bvalid s_axil_rvalid m_axis_tvalid}
 if {[info exists ::flow_test_pins_free]} {
   set bypass_outputs {}
   foreach port [all_outputs] {
@@ -135,5 +135,15 @@ if {[info exists ::flow_test_pins_free]} {
 # bus master keeps, so the outputs are low at the master before the second
 # axil_clk edge after the fall, whatever the phase of the fall. Hold is
 # taken off with the other reset paths above.
-set reset_outputs [get_ports $reset_output_names]
+set reset_outputs [get_ports {s_axil_bvalid s_axil_rvalid}]
 set_max_delay 24.24 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs
+
+# Pixel output low in a core reset
+# m_axis_tvalid is low whenever rst_n is low, gated by the pin itself
+# (AXI4-Stream: TVALID low during a reset that may begin asynchronously).
+# This port-to-port path has no clock relationship either, so it gets one
+# clk period from the pin, counting the 4.8 ns output budget that the sink
+# keeps, so the output is low at the sink before the second clk edge after
+# the fall, whatever the phase of the fall. Hold is taken off with the other
+# reset paths above.
+set_max_delay 12.12 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axis_tvalid]

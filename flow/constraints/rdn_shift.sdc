@@ -64,3 +64,6 @@ set_false_path -hold -from $reset_ports
 # the tester's strobe at half the period.
 set reset_outputs [get_ports {s_axil_bvalid s_axil_rvalid}]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs
+# m_axis_tvalid is gated by rst_n itself in the same way and gets the same
+# bound from that pin.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axis_tvalid]

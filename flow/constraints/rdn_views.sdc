@@ -101,3 +101,7 @@ set_false_path -hold -from $reset_ports
 # the pin, counting the bus output budget, as in functional mode.
 set reset_outputs [get_ports {s_axil_bvalid s_axil_rvalid}]
 set_max_delay 24.24 -ignore_clock_latency -from [get_ports axil_rst_n] -to $reset_outputs
+# m_axis_tvalid is gated by rst_n itself, and this port-to-port path gets
+# one clk period from the pin, counting the pixel output budget, as in
+# functional mode.
+set_max_delay 12.12 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axis_tvalid]
