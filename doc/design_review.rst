@@ -69,8 +69,8 @@ project scripts.
      - Dropping a beat under back pressure changes an offered beat, which
        AXI4-Stream forbids.
      - medium
-     - A 19-entry output FIFO holds each offered beat, so a 16-clock stall
-       loses nothing (overflow rule in S5).
+     - A 19-entry output FIFO holds each offered beat, so stalls that add
+       up to 16 clocks within one line lose nothing (overflow rule in S5).
      - bench ``stalls`` with a protocol assertion and a 16-clock stall in
        mid line that must not overflow
    * - R7
@@ -125,12 +125,14 @@ project scripts.
        inside the other domain's setup window.
      - medium
      - Reset assertion and release are both synchronized, and every register
-       is reset synchronously. Only the response valids ``bvalid`` and
-       ``rvalid`` also follow ``axil_rst_n`` at the pin, so that they are
-       low throughout an AXI4-Lite reset. They are outputs alone, so no
-       register sees the pin.
-     - bench ``resets`` (each reset alone, in each cycle of a transfer, and
-       ``bvalid`` and ``rvalid`` low at every ``axil_clk`` edge while
+       is reset synchronously. Only the valids also follow their domain's
+       reset pin: ``m_axis_tvalid`` follows ``rst_n``, and ``bvalid`` and
+       ``rvalid`` follow ``axil_rst_n``, so that each is low throughout a
+       reset of its domain. They are outputs alone, so no register sees a
+       pin.
+     - bench ``resets`` (each reset alone, in each cycle of a transfer,
+       ``m_axis_tvalid`` low at every ``clk`` edge while ``rst_n`` is low,
+       and ``bvalid`` and ``rvalid`` low at every ``axil_clk`` edge while
        ``axil_rst_n`` is low); unit bench of the register file (response
        valids low while the pin is low, readies low from the second edge);
        sign-off ``crossings``

@@ -25,12 +25,13 @@ Resets
 ``rst_n`` and ``axil_rst_n`` are asynchronous and may be driven from any
 source. Each must stay low for at least its minimum length (4 ``clk`` cycles
 and 4 ``axil_clk`` cycles, with the clock running). They may be applied alone
-or together. The specification's "Resets" section says what each one clears.
-``s_axil_bvalid`` and ``s_axil_rvalid`` fall with ``axil_rst_n`` through a
-gate, so the chip's constraints need a bound on that port-to-port path
-(``flow/constraints/rdn_func.sdc`` gives one ``axil_clk`` period, counting
-the bus output budget). The readies fall from the second ``axil_clk`` edge
-after the reset.
+or together. The specification's "Resets" section says what each one
+clears and when each output falls and rises. ``m_axis_tvalid`` falls with
+``rst_n``, and ``s_axil_bvalid`` and ``s_axil_rvalid`` with ``axil_rst_n``,
+through a gate, so the chip's constraints need a bound on those
+port-to-port paths. ``flow/constraints/rdn_func.sdc`` gives one ``clk``
+period from ``rst_n``, counting the pixel output budget, and one
+``axil_clk`` period from ``axil_rst_n``, counting the bus output budget.
 
 Pixel links
 -----------
@@ -44,9 +45,9 @@ programmed to the sensor's line period (1,650 clocks for the planned
 timing), because the block times the last six output lines from it.
 
 The output link repeats the input timing with a lag of six line periods plus
-K clocks. Demosaic can stall it for up to 16 beats with no loss. A longer
-stall ends the current line with ``tlast``, drops the rest of the frame, and
-sets ``STATUS.OVERFLOW``. Output resumes at the next frame.
+K clocks. Demosaic can stall it for up to 16 beats in each line with no
+loss. A longer stall ends the current line with ``tlast``, drops the rest
+of the frame, and sets ``STATUS.OVERFLOW``. Output resumes at the next frame.
 
 Register bus
 ------------

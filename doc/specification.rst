@@ -321,8 +321,10 @@ stable until ``m_axis_tready`` takes it and drains during horizontal
 blanking. The ``m_axis`` register is one of the 19 entries, so a beat offered
 to an empty FIFO is visible on ``m_axis`` in the next clock. The number of
 free entries is counted at the clock edge before a beat is offered to the
-FIFO (a read in the same cycle does not count). A stall of ``m_axis_tready``
-for up to 16 clocks therefore loses nothing, and a stall of 17 overflows.
+FIFO (a read in the same cycle does not count). Stalls of
+``m_axis_tready`` that add up to at most 16 clocks within one line therefore
+lose nothing, and a 17th stalled clock while the line's beats still arrive
+overflows.
 
 * A beat is written when at least two entries are free.
 * A beat that finds fewer than two free entries (one is then always free)
@@ -401,9 +403,12 @@ A core reset alone leaves the register file and its bus running. Reads of
 ``CTRL.ENABLE``, so the core abandons its frame as described above, and the
 next frame starts after software sets ENABLE again. No port accepts a
 transfer while the logic behind it is in reset: ``s_axis_tready`` is low
-during a core reset. ``bvalid`` and ``rvalid`` are low whenever
-``axil_rst_n`` is low, from its falling edge on, because the pin gates them
-directly. ``awready``, ``wready`` and ``arready`` follow the synchronized
+during a core reset. No valid is offered in a reset of its domain:
+``m_axis_tvalid`` is low whenever ``rst_n`` is low, and ``bvalid`` and
+``rvalid`` whenever ``axil_rst_n`` is low, each from the falling edge on,
+because the pin gates them directly. The output FIFO and every other
+register keep the synchronized reset, so a beat held in the FIFO at the fall
+is discarded by the reset without being offered again. ``awready``, ``wready`` and ``arready`` follow the synchronized
 reset, so they are low from the second ``axil_clk`` edge after the fall
 until the reset has been released. A handshake can still complete at the
 first or second edge after the fall, and the register file returns to its
