@@ -115,7 +115,11 @@ any more are removed. A dead cell outside the crossbar stays in place with
 its output open, because the frozen layout may change only the crossbar.
 On run r10's database this keeps the revision A buffer ``wire26552`` and the
 crossbar gates that feed it. The new cells are legalized with every other
-cell locked and sized by their placed loads, the nets whose pins changed
+cell locked (a cell that lands outside the region and the channels is put
+back deeper into the nearest one and legalized again, up to four times;
+on run r54's derivative ten taps met at one channel mouth and four of
+their buffers were spread into the logic band) and sized by their placed
+loads, the nets whose pins changed
 are routed again, and the session fails unless the changed endpoints meet
 setup and hold at both corners. The second session
 (``flow/eco_antenna.tcl``) repairs antennas. Fill goes back at the end of

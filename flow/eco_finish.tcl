@@ -13,7 +13,9 @@
 # last pass and, on each data net with a pin over 90% of the 0.5 ns limit
 # and each clock net over 96% of it:
 # - a clock buffer smaller than the trunk's clkbuf_16 takes that size;
-# - on a clock net the slow loads are grouped within 300 um, and only the
+# - a clock net of two to four loads goes behind one clkbuf_16 at the
+#   median of its pins' points, ahead of every load;
+# - on a larger clock net the slow loads are grouped within 300 um, and only the
 #   group farthest from the driver goes behind a clkbuf_16, one group a
 #   pass: at the group's centre when it has several loads, else halfway
 #   between the driver and the load, so that the loads nearer the driver,
@@ -77,6 +79,14 @@ set margin [expr {10 * $dbu}]
 # slew at sign-off is the one read here.
 set limit 0.45
 set clock_limit 0.48
+# A clock net of two loads up to this many is split ahead of all of them. On
+# run r54's databases the farthest-group rule below put one of the two
+# loads of rdn's clock input net (the trunk feed, 900 um from the port
+# buffer) behind a new buffer and left the other (the port registers' tree
+# root), and 13 port registers came 0.603 ns before the register mean at ss
+# (bound 0.5); on rdn_compact it delayed the reset synchronizer's clock and
+# its path to a unit clock gate missed setup by 0.283 ns.
+set shared_loads 4
 set_max_transition $limit [current_design]
 puts "ECO finish $pass start"
 report_worst_slack -max -digits 3
@@ -150,6 +160,20 @@ proc route_middle {net x0 y0 x1 y1} {
     }
   }
   return $best
+}
+
+# The point whose x and y are the medians of the pins' own: the Steiner
+# point of a net of three pins, and near the trunk's middle for a few more
+proc median_point {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center_of [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {([llength $iterms] - 1) / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
 proc center_of {iterms} {
@@ -396,7 +420,14 @@ dict for {net_name net} $slow_nets {
     set slow $loads
   }
   lassign [center_of [list $driver]] x0 y0
-  if {$clock} {
+  set shared 0
+  if {$clock && [llength $loads] >= 2 && [llength $loads] <= $shared_loads} {
+    # Every load of a net of the tree's upper stages goes behind one buffer
+    # at the net's Steiner point, so that everything below keeps its place
+    # against the rest of the tree.
+    set groups [list $loads]
+    set shared 1
+  } elseif {$clock} {
     # Only the group farthest from the driver goes behind a buffer: in run
     # r44 two passes put every load of a root net behind a new buffer each,
     # and the reset synchronizer came 441 ps after the register mean at ss
@@ -416,7 +447,9 @@ dict for {net_name net} $slow_nets {
   set targets {}
   foreach group $groups {
     lassign [center_of $group] x1 y1
-    if {$clock && [llength $group] > 1} {
+    if {$shared} {
+      set target [median_point [concat [list $driver] $group]]
+    } elseif {$clock && [llength $group] > 1} {
       set target [list $x1 $y1]
     } elseif {!$clock && [regexp {_[012]$} $driver_master]} {
       set target [list $x0 $y0]

@@ -664,11 +664,15 @@ puts "tap buffers: $taps"
 # Only the new cells move. Every other placed cell is locked for the
 # legalizer and released afterwards. The region's fence keeps the copied
 # cones in the ECO region, and every new cell must end inside the region or
-# a macro channel.
+# a macro channel. On run r54's derivative ten taps met at one channel
+# mouth and the legalizer spread four of their buffers into the logic band,
+# so a cell that lands outside is put back deeper into the nearest area and
+# legalized again.
 if {[llength $added] > 150} {
   error "the ECO adds [llength $added] cells, more than the specification's 150"
 }
-legalize $added
+set new_cell_areas [concat $region_boxes $channel_areas]
+place_new_cells $added $new_cell_areas
 
 # Drive strength
 # The copied gates keep the sizes that synthesis chose for revision B alone,
@@ -722,7 +726,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
   }
   if {![llength $resized]} break
-  legalize $added
+  place_new_cells $added $new_cell_areas
 }
 
 check_placement -verbose
