@@ -14,7 +14,9 @@
 # and each clock net over 96% of it:
 # - a clock buffer smaller than the trunk's clkbuf_16 takes that size;
 # - a clock net of two to four loads goes behind one clkbuf_16 at the
-#   median of its pins' points, ahead of every load;
+#   median of its pins' points, ahead of every load, or, where that point
+#   is within 100 um of the driver (loads on both sides, no shared wire),
+#   each group of loads behind a clkbuf_16 of its own;
 # - on a larger clock net the slow loads are grouped within 300 um, and only the
 #   group farthest from the driver goes behind a clkbuf_16, one group a
 #   pass: at the group's centre when it has several loads, else halfway
@@ -85,8 +87,14 @@ set clock_limit 0.48
 # buffer) behind a new buffer and left the other (the port registers' tree
 # root), and 13 port registers came 0.603 ns before the register mean at ss
 # (bound 0.5); on rdn_compact it delayed the reset synchronizer's clock and
-# its path to a unit clock gate missed setup by 0.283 ns.
+# its path to a unit clock gate missed setup by 0.283 ns. Where the
+# Steiner point is the driver itself, one buffer there cuts no wire: on run
+# r55's derivative the reset synchronizer's clock net, 895 um west and
+# 616 um east of its driver with 50 antenna diodes, kept 0.60 ns at ss
+# behind two such buffers, and the synchronizer came 450 ps after the
+# register mean (own bound 300; 143 ps before the round).
 set shared_loads 4
+set shared_reach [expr {100 * $dbu}]
 set_max_transition $limit [current_design]
 puts "ECO finish $pass start"
 report_worst_slack -max -digits 3
@@ -421,12 +429,20 @@ dict for {net_name net} $slow_nets {
   }
   lassign [center_of [list $driver]] x0 y0
   set shared 0
+  set median {}
   if {$clock && [llength $loads] >= 2 && [llength $loads] <= $shared_loads} {
+    set median [median_point [concat [list $driver] $loads]]
+  }
+  if {[llength $median] && abs([lindex $median 0] - $x0) + abs([lindex $median 1] - $y0) > $shared_reach} {
     # Every load of a net of the tree's upper stages goes behind one buffer
     # at the net's Steiner point, so that everything below keeps its place
     # against the rest of the tree.
     set groups [list $loads]
     set shared 1
+  } elseif {[llength $median]} {
+    # The loads lie on both sides of the driver, so the branches share no
+    # wire: each group of loads gets its own buffer.
+    set groups [load_groups $loads [expr {300 * $dbu}]]
   } elseif {$clock} {
     # Only the group farthest from the driver goes behind a buffer: in run
     # r44 two passes put every load of a root net behind a new buffer each,
