@@ -22,7 +22,8 @@
 #   pass: at the group's centre when it has several loads, else halfway
 #   between the driver and the load, so that the loads nearer the driver,
 #   which needed no buffer, keep their clock arrival;
-# - a data net's slow loads go behind one buf_8: beside a driver of drive
+# - a data net's slow loads go behind one buf_8 for each group within
+#   300 um: beside a driver of drive
 #   strength 2 or less, whose own output is then the slow pin (the first
 #   trial on run r43's database left such a gate at 0.62 ns with the buffer
 #   halfway); at the middle of the routed path when the net has one load, so
@@ -458,7 +459,11 @@ dict for {net_name net} $slow_nets {
       set groups [list [lindex [lsort -real -index 0 -decreasing $ranked] 0 1]]
     }
   } else {
-    set groups [list $slow]
+    # A data net's slow loads go behind one buffer for each group within
+    # 300 um. On run r55's derivative the scan enable branch of eight
+    # clock-gate and flop SCE pins, spread over the band, went behind one
+    # buf_8 in each pass and still read 0.57 ns at ss.
+    set groups [load_groups $slow [expr {300 * $dbu}]]
   }
   set targets {}
   foreach group $groups {
