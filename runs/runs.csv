@@ -75,3 +75,5 @@ r52,aa722bf,final (rdn; sign-off FAIL on record alone; own checks pass),0.411,0,
 r53,1a71e0e,route (both outlines; clean checkout; stopped in rdn's hold round),,,,,,,r53_r54_fifo_reset_repair.rst
 r54,927f053,final (rdn; resumed on r53's routed databases; clocks FAIL port skew 0.603 ns),0.226,0,0.163,0,,,r53_r54_fifo_reset_repair.rst
 r54,927f053,final (rdn_compact; slack FAIL setup at ss; record FAIL),-0.283,0.283,0.080,0,0,444397,r53_r54_fifo_reset_repair.rst
+r55,093f64f/bafd292,final (rdn; routed at 093f64f, ECO on at bafd292; record FAIL alone),0.053,0,0.076,0,0,449735,r55_release_1_3_layout.rst
+r55,093f64f/bafd292,final (rdn_compact; electrical FAIL 54 pins; record FAIL),0.211,0,0.065,0,0,444015,r55_release_1_3_layout.rst

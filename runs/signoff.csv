@@ -2,19 +2,19 @@ name,figure,value
 rdn,bench_cycles,72522
 rdn,bench_latency_extra_clocks,39
 rdn,bench_throughput_pct,100
-rdn,cell_area_um2,469191
+rdn,cell_area_um2,449735
 rdn,core_area_um2,6.77904e+06
 rdn,die_area_um2,6.83954e+06
-rdn,excepted_endpoints,1762
-rdn,exceptions,10
-rdn,hold_slack_ns,0.118222
+rdn,excepted_endpoints,1812
+rdn,exceptions,12
+rdn,hold_slack_ns,0.076224
 rdn,max_delays_ns,76.36
 rdn,period_ns,12.12
-rdn,power_mw,81.9154
-rdn,setup_slack_ns,0.411094
-rdn,synth_cells,40802
-rdn,timed_endpoints,29823
-rdn,wire_length_um,2.3085e+06
+rdn,power_mw,80.5536
+rdn,setup_slack_ns,0.052956
+rdn,synth_cells,40593
+rdn,timed_endpoints,29845
+rdn,wire_length_um,2.30327e+06
 rdn_compact,bench_cycles,72522
 rdn_compact,bench_latency_extra_clocks,39
 rdn_compact,bench_throughput_pct,100
@@ -50,16 +50,16 @@ rdn_compact_revb,wire_length_um,2.17417e+06
 rdn_revb,bench_cycles,72522
 rdn_revb,bench_latency_extra_clocks,39
 rdn_revb,bench_throughput_pct,100
-rdn_revb,cell_area_um2,465313
+rdn_revb,cell_area_um2,450022
 rdn_revb,core_area_um2,6.77904e+06
 rdn_revb,die_area_um2,6.83954e+06
-rdn_revb,excepted_endpoints,1724
-rdn_revb,exceptions,8
-rdn_revb,hold_slack_ns,0.161738
-rdn_revb,max_delays_ns,52.12
+rdn_revb,excepted_endpoints,1812
+rdn_revb,exceptions,12
+rdn_revb,hold_slack_ns,0.076224
+rdn_revb,max_delays_ns,76.36
 rdn_revb,period_ns,12.12
-rdn_revb,power_mw,81.5347
-rdn_revb,setup_slack_ns,0.405748
-rdn_revb,synth_cells,40511
-rdn_revb,timed_endpoints,29549
-rdn_revb,wire_length_um,2.28898e+06
+rdn_revb,power_mw,80.6994
+rdn_revb,setup_slack_ns,0.053005
+rdn_revb,synth_cells,40556
+rdn_revb,timed_endpoints,29845
+rdn_revb,wire_length_um,2.30384e+06

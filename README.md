@@ -13,7 +13,7 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![rdn of release 1.2, routed with its clock trunk, run r49](runs/layout.png)
 
-![rdn of release 1.3 in progress, run r54 (commit 927f053, not signed off)](runs/layout_r54.png)
+![rdn of release 1.3 in progress, run r55 (commits 093f64f and bafd292, not signed off)](runs/layout_r55.png)
 
 ![rdn with spare cells, routed, trial 50g of run r50 (commit cc9033f, not in the current build)](runs/layout_r50.png)
 
@@ -27,42 +27,38 @@ doc/floorplan_compact.rst.
 
 ## Status
 
-**Release 1.3** (repair of the output FIFO and of the bus outputs in an
-AXI4-Lite reset, every level laid out again; release notes 1.3) is **in
-progress and not released**, and no level of it is signed off. The RTL of
-all four levels changes: the output FIFO has 19 entries, so a 16-clock
-stall of `m_axis_tready` loses nothing, and `s_axil_bvalid` and
+**Release 1.3** (repair of the output FIFO and of the valids in a reset,
+every level laid out again; release notes 1.3) is **in progress and not
+released**, and no level of it is signed off. The RTL of all four levels
+changes in three places: the output FIFO has 19 entries, so stalls of
+`m_axis_tready` that add up to 16 clocks within one line lose nothing;
+`m_axis_tvalid` is low whenever `rst_n` is low; and `s_axil_bvalid` and
 `s_axil_rvalid` are low whenever `axil_rst_n` is low. `rdn` is built on
 release 1.2's flow, without spare cells, and its revision B by the
 cell-adding ECO. The spare-cell and metal-only scripts stay in the tree
 outside the build and CI; they run at commit cc9033f (runs/r50_spare_cell_trials.rst).
 
-Run r51 (runs/r51_clean_checkout_fifo_reset_repair.rst) stopped at
-sign-off's `crossings` and the own clock check (both mended). Run r52
-(runs/r52_fifo_reset_repair.rst): `rdn` failed `record` alone, `rdn_revb`
-slew (0.715 ns) and power (82.059 mW), `rdn_compact` one open net, and
-`rdn_compact_revb` `record` alone. Commits 1a71e0e and 927f053 mend those
-causes (runs/r53_r54_fifo_reset_repair.rst): every ECO round routes nets
-that a repair left without a wire; revision B copies gates behind weak far
-drivers, and revision A's finishing round gives the row counter that
-revision B taps drive 4; the tree stage repairs hold with 0.1 ns, which
-took the tree's hold buffers from 2,353 to 523. Run r54, `make signoff` of
-commit 927f053 resumed on run r53's routed databases (not a clean
-checkout), is the latest: at this landing `rdn`'s sign-off
-had failed `clocks` alone among the checks finished (port skew 0.603 ns at
-ss against 0.5: the finishing round split the clock input net, over 0.48 ns at
-ss, ahead of one of its two loads and made 13 of 313 port registers late
-or early), with setup +0.226 ns at ss, hold +0.163 ns at ff and 619 hold
-buffers; `record` cannot pass against the old rows. `rdn_compact` failed
-`slack` (setup -0.283 ns at ss, `u_reset_sync/stage2_n` to the output
-stage's clock gate, after the same kind of split on the reset synchronizer's clock
-net) and `record`, with routing and LVS clean and 78.80 mW; its revision B
-stopped in the ECO, whose legalizer put four of the copied taps' buffers
-outside the channels. `rdn_revb` was not yet laid out. Commit 927f053 is
-the head of the flow; these causes are open.
-`runs/signoff.csv` holds `rdn`'s rows of run r52 and release 1.2's rows
-of the other levels, so `record` fails until a run of this layout renews
-them.
+Run r55 (runs/r55_release_1_3_layout.rst), a candidate layout of commit
+093f64f to routing and bafd292 from the ECO on, is the latest whole run:
+
+| level | run r55 | figures |
+|---|---|---|
+| `rdn` | SIGNOFF FAIL, 29 passed, `record` alone failed (old rows); every own check passed | power 80.55 mW (goal at most 82.0; estimate), clock group 11.83 mW; setup +0.053 ns at ss (`rst_n` to `m_axis_tvalid`; registers +0.271), hold +0.076 ns at ff; port skew 0.249 ns; mean insertion 4.585 / 2.526 / 1.671 ns at ss / tt / ff |
+| `rdn_revb` | SIGNOFF FAIL, 30 passed, `record` alone failed (old rows); own checks passed | 80.70 mW; 53 cells added, 0 moved; setup +0.053 ns, hold +0.076 ns |
+| `rdn_compact` | SIGNOFF FAIL: `electrical` (54 pins over at ss, worst 0.602 ns) and `record`; own clock check failed at ss (reset synchronizer +450 ps, bound 300) | setup +0.211 ns, hold +0.065 ns, 78.72 mW; routing, DRC and LVS clean |
+| `rdn_compact_revb` | SIGNOFF FAIL: revision A's slow pins and `record` | 51 cells added, 0 moved, all inside the channels and the region |
+
+`runs/signoff.csv` holds run r55's rows of `rdn` and `rdn_revb` and release
+1.1's rows of the derivative. The derivative's misses come from the
+finishing round: commit e83761c gives a clock net whose Steiner point is at
+its driver one buffer per branch, and commit 4561f28 a data net's slow
+loads one buffer per group within 300 um (a trial of the first on run
+r55's database passed sign-off `clocks` and the own clock check, +199 ps,
+and left 16 pins over on the scan enable branch that the second
+addresses). Run r55b, the derivative laid out again from its routed
+database at commit 4561f28, had not finished at this landing. One clean
+`make signoff` of every level, the derivative's rows, the hand-off views
+and `signoff run --release` of 1.3 are open.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
@@ -277,7 +273,7 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
-| release 1.3 not signed off | run r54 (927f053, resumed on run r53's routed databases): `rdn` port skew 0.603 ns at ss (bound 0.5), `rdn_compact` setup -0.283 ns at ss, `rdn_compact_revb` ECO stopped (four tap buffers outside the channels), `rdn_revb` not finished at this landing; no `record` rows, hand-off views or `--release` run of 1.3 | the post-route finishing round splits a clock net over 0.48 ns at ss ahead of one of its loads, which delays that branch (runs/r53_r54_fifo_reset_repair.rst); revision B's copied cones put more taps at one channel mouth than it holds |
+| release 1.3 not signed off | run r55: `rdn` and `rdn_revb` fail `record` alone against old rows (renewed from r55 since); `rdn_compact` slew 0.602 ns at ss (54 pins) and reset synchronizer +450 ps (own bound 300); no clean `make signoff`, derivative rows, hand-off views or `--release` run of 1.3 | the finishing round's buffer on a clock net whose Steiner point is its driver, and one buffer for a data net's spread loads (runs/r55_release_1_3_layout.rst); both mended in the flow, not yet confirmed by a whole run |
 | spare cells and metal-only revision B | not in the build; trial 50g of run r50 at commit cc9033f (`frozen` passed, `nets_rerouted` 3,141 against the ECO's own 87, not explained; no whole sign-off) | the release that asked for them ended without one |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
