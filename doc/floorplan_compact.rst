@@ -429,7 +429,8 @@ buffer over it takes the ``clkbuf_16`` size, and a data net over 0.45 ns
 gets a ``buf_8`` beside a weak driver or halfway to its loads, in the band
 or a channel. That is the round of commit 07adaa5, which run r44 used; on
 run r43's last slew database its first pass split eight nets. Commit
-0b6c0f2 changes it as the next paragraph describes.
+0b6c0f2 changes it as the next paragraph describes; the rules of the
+present flow are in the floorplan note, post-route ECO.
 
 Run r44 (runs/r44_clean_checkout_four_levels.rst), a clean-checkout ``make
 signoff`` of commit 07adaa5, built the same tree as the trial above (the
