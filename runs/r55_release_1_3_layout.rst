@@ -86,9 +86,39 @@ Trials
   each; ``rdn`` split only one-load data nets in run r55, so its result
   does not change.
 
+Run r55b: the derivative again from its routed database
+--------------------------------------------------------
+
+The same clone, brought to commit 4561f28, ran ``make
+LEVEL=rdn_compact signoff-level`` (00:19 on): its routed database was
+kept, and the ECO, the final stage, sign-off, the own checks and revision
+B ran again. Its finishing round split the scan enable branch into a
+group of seven loads and one of a single clock gate, and the reset
+synchronizer's clock net into one ``clkbuf_16`` per branch; the second
+pass found no net to split.
+
+- ``rdn_compact``: SIGNOFF FAIL with 29 passed and ``record`` alone
+  failing (release 1.1's rows); ``electrical`` passed at every corner.
+  Setup +0.216 ns at ss, hold +0.066 ns at ff, power 78.62 mW (clock group
+  10.30 mW; estimate), port skew 0.432 ns (bound 0.5), mean insertion
+  3.474 / 1.921 / 1.268 ns at ss / tt / ff, cell area 443,846 um2, 67.3%
+  routed, IR drop 0.344 mV. Hold buffers: 538 at the tree stage and 19 in
+  the ECO's hold round.
+- Own checks: scan shift, outline, pin edges, latency (K = 39), IR drop
+  and bus clock passed; the clock check passed at ss, tt and ff, with the
+  reset synchronizer +216 ps from the register mean at ss (bound 300).
+- ``rdn_compact_revb``: SIGNOFF FAIL with 30 passed and ``record`` alone
+  failing. 51 cells added, 0 moved, 26 removed, 134 nets routed again,
+  every new cell inside the region and the channels; setup +0.216 ns,
+  hold +0.066 ns, power 78.76 mW; scan shift passed on every chain.
+
 Record rows
 -----------
 
 ``signoff run --record`` on run r55's ``rdn`` and ``rdn_revb`` databases
-renewed their rows in ``runs/signoff.csv``. The derivative's rows stay
-those of release 1.1 until its layout passes.
+gave SIGNOFF PASS rdn (29 passed) and SIGNOFF PASS rdn_revb (30 passed)
+and renewed their rows in ``runs/signoff.csv``; on run r55b's databases it
+gave SIGNOFF PASS rdn_compact (29 passed) and SIGNOFF PASS
+rdn_compact_revb (30 passed) and renewed theirs. A clean-checkout ``make
+signoff`` of the flow's head is the sign-off of the release; it has not
+run yet.

@@ -77,3 +77,4 @@ r54,927f053,final (rdn; resumed on r53's routed databases; clocks FAIL port skew
 r54,927f053,final (rdn_compact; slack FAIL setup at ss; record FAIL),-0.283,0.283,0.080,0,0,444397,r53_r54_fifo_reset_repair.rst
 r55,093f64f/bafd292,final (rdn; routed at 093f64f, ECO on at bafd292; record FAIL alone),0.053,0,0.076,0,0,449735,r55_release_1_3_layout.rst
 r55,093f64f/bafd292,final (rdn_compact; electrical FAIL 54 pins; record FAIL),0.211,0,0.065,0,0,444015,r55_release_1_3_layout.rst
+r55b,4561f28,final (rdn_compact; routed database of r55; record FAIL alone),0.216,0,0.066,0,0,443846,r55_release_1_3_layout.rst

@@ -19,6 +19,8 @@ ECO on the routed revision A, mirrors about the edge.
 
 ![compact derivative, routed, run r45](runs/layout_compact.png)
 
+![compact derivative of release 1.3 in progress, run r55b (commit 4561f28, not signed off)](runs/layout_compact_r55b.png)
+
 A compact derivative, `rdn_compact`, puts the same frozen RTL, macros, pins
 and targets in a die of at most 5.0 mm2 (3,692.42 x 1,351.84 um), and
 `rdn_compact_revb` applies revision B to it by the same ECO. Its settings
@@ -38,27 +40,27 @@ release 1.2's flow, without spare cells, and its revision B by the
 cell-adding ECO. The spare-cell and metal-only scripts stay in the tree
 outside the build and CI; they run at commit cc9033f (runs/r50_spare_cell_trials.rst).
 
-Run r55 (runs/r55_release_1_3_layout.rst), a candidate layout of commit
-093f64f to routing and bafd292 from the ECO on, is the latest whole run:
+Runs r55 and r55b (runs/r55_release_1_3_layout.rst) are candidate
+layouts, not clean-checkout sign-offs: a fresh clone of 093f64f built to
+routing, then `make signoff` from the ECO on at bafd292 for `rdn` and
+`rdn_revb`, and the derivative again from its routed database at 4561f28
+(r55b). Every level failed `record` alone against the old rows, and every
+own check passed; `signoff run --record` on the same databases gave
+SIGNOFF PASS at all four levels and renewed every row of
+`runs/signoff.csv`.
 
-| level | run r55 | figures |
-|---|---|---|
-| `rdn` | SIGNOFF FAIL, 29 passed, `record` alone failed (old rows); every own check passed | power 80.55 mW (goal at most 82.0; estimate), clock group 11.83 mW; setup +0.053 ns at ss (`rst_n` to `m_axis_tvalid`; registers +0.271), hold +0.076 ns at ff; port skew 0.249 ns; mean insertion 4.585 / 2.526 / 1.671 ns at ss / tt / ff |
-| `rdn_revb` | SIGNOFF FAIL, 30 passed, `record` alone failed (old rows); own checks passed | 80.70 mW; 53 cells added, 0 moved; setup +0.053 ns, hold +0.076 ns |
-| `rdn_compact` | SIGNOFF FAIL: `electrical` (54 pins over at ss, worst 0.602 ns) and `record`; own clock check failed at ss (reset synchronizer +450 ps, bound 300) | setup +0.211 ns, hold +0.065 ns, 78.72 mW; routing, DRC and LVS clean |
-| `rdn_compact_revb` | SIGNOFF FAIL: revision A's slow pins and `record` | 51 cells added, 0 moved, all inside the channels and the region |
+| level | run | sign-off of the run | figures |
+|---|---|---|---|
+| `rdn` | r55 | 29 passed, `record` alone failed | power 80.55 mW (goal at most 82.0; estimate), clock group 11.83 mW; setup +0.053 ns at ss (`rst_n` to `m_axis_tvalid`; registers +0.271), hold +0.076 ns at ff; port skew 0.249 ns; mean insertion 4.585 / 2.526 / 1.671 ns at ss / tt / ff |
+| `rdn_revb` | r55 | 30 passed, `record` alone failed | 80.70 mW; 53 cells added, 0 moved; setup +0.053 ns, hold +0.076 ns |
+| `rdn_compact` | r55b | 29 passed, `record` alone failed | setup +0.216 ns, hold +0.066 ns, 78.62 mW; port skew 0.432 ns; reset synchronizer +216 ps of the register mean at ss (own bound 300) |
+| `rdn_compact_revb` | r55b | 30 passed, `record` alone failed | 78.76 mW; 51 cells added, 0 moved, all inside the channels and the region |
 
-`runs/signoff.csv` holds run r55's rows of `rdn` and `rdn_revb` and release
-1.1's rows of the derivative. The derivative's misses come from the
-finishing round: commit e83761c gives a clock net whose Steiner point is at
-its driver one buffer per branch, and commit 4561f28 a data net's slow
-loads one buffer per group within 300 um (a trial of the first on run
-r55's database passed sign-off `clocks` and the own clock check, +199 ps,
-and left 16 pins over on the scan enable branch that the second
-addresses). Run r55b, the derivative laid out again from its routed
-database at commit 4561f28, had not finished at this landing. One clean
-`make signoff` of every level, the derivative's rows, the hand-off views
-and `signoff run --release` of 1.3 are open.
+Run r55's first derivative layout failed `electrical` (54 pins, 0.602 ns)
+and the own clock check (+450 ps); commits e83761c and 4561f28 mended the
+finishing round, and r55b is their result. One clean-checkout `make
+signoff` of every level, the hand-off views of 1.3 with their comparison
+with 1.2's, and `signoff run --release` are open.
 
 **Release 1.2** (power recovery of `rdn`: release 1.0's outline, floorplan,
 pins, placement and RTL with a clock trunk in place of its balanced tree,
@@ -273,7 +275,8 @@ outline is fixed at a core of 3,681.38 x 1,841.44 um in a die of 3,692.42 x
 
 | item | figure (run) | cause |
 |---|---|---|
-| release 1.3 not signed off | run r55: `rdn` and `rdn_revb` fail `record` alone against old rows (renewed from r55 since); `rdn_compact` slew 0.602 ns at ss (54 pins) and reset synchronizer +450 ps (own bound 300); no clean `make signoff`, derivative rows, hand-off views or `--release` run of 1.3 | the finishing round's buffer on a clock net whose Steiner point is its driver, and one buffer for a data net's spread loads (runs/r55_release_1_3_layout.rst); both mended in the flow, not yet confirmed by a whole run |
+| release 1.3 not signed off | runs r55 and r55b: every level fails `record` alone against the old rows, every other check and own check passing; rows renewed from those databases; no clean-checkout `make signoff`, hand-off views or `--release` run of 1.3 | the candidate runs were not clean checkouts (the clone was advanced between stages); the clean run of the flow's head is the release's sign-off (runs/r55_release_1_3_layout.rst) |
+| setup margin of `rdn` 1.3 | +0.053 ns at ss on `rst_n` to `m_axis_tvalid` (run r55) | the pin-gated path runs 2.45 ns from the north edge to the east; met within its bound of one `clk` period counting the 4.8 ns output budget |
 | spare cells and metal-only revision B | not in the build; trial 50g of run r50 at commit cc9033f (`frozen` passed, `nets_rerouted` 3,141 against the ECO's own 87, not explained; no whole sign-off) | the release that asked for them ended without one |
 | clock insertion of release 1.2 | run r49: 4.422 ns at ss, 2.438 at tt, 1.606 at ff (aim about 4.0 ns at ss; run r47's tree 3.909 ns, with the own clock check missed at ss by 6 ps) | the far-load repeaters and 163 tap chain stages of the 918 um band; an aim of the plan, not a sign-off limit |
 | power margin of release 1.2 | 81.39 mW against at most 82.0 (0.61 mW), revision B 81.54 mW (estimates, typical-only SRAM model) | met; no power recovery stage was needed |
@@ -301,7 +304,7 @@ NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed and 12 min 36 s of 3746595 with the spare cells, 31 min 30 s of 4bc11d4 beside a whole `make signoff` (runs/ci_time.rst) |
+| `make ci` | the test command: the flow through placement of `rdn`, `signoff run --early` and the floorplan check on its placed database and a scan shift on its placed netlist; beside the placement, the model checks, the four-state check, `signoff run --only lock,design,bench,coverage,mutants`, the revision B bench and edge cases, and the derivative's floorplan stage with the floorplan check on it (its fences and scan chains, made by placement, not judged). The derivative's placement and early sign-off run only in `make signoff`, so that CI stays within 20 minutes: 12 min 48 s and 13 min 42 s on clean clones of aed4e89, 13 min 1 s of 6d3ceed and 12 min 36 s of 3746595 with the spare cells, 31 min 30 s of 4bc11d4 beside a whole `make signoff`, 17 min 11 s of 2214f92 with an empty HOME beside run r55b's layout (runs/ci_time.rst) |
 | `make signoff` | every level from a clean checkout, the two outlines side by side (each writes `build/signoff_LEVEL.log`): the flow to GDS with the post-route ECO, `signoff run signoff/LEVEL.toml`, the own checks (scan shift, outline, pin edges, latency, IR share, clock skew), then the revision B ECO, `signoff run signoff/LEVEL_revb.toml`, its channel check and its scan shift |
 | `make LEVEL=rdn_compact TARGET` | any target below on the compact derivative, in `build/rdn_compact` (revision B in `build/rdn_compact_revb`); without `LEVEL` the target works on `rdn` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages; each runs again only when the content of its inputs changes |
