@@ -79,3 +79,14 @@ signoff`` of both outlines (run r51, two OpenROAD sessions at eight
 threads each, load average about 14 on 15 cores), so its time is not that
 of a free machine. ``mutants`` gave 80.0% by the main testbench alone, as
 before the repair.
+
+Release 1.3 with the stream valid repair
+----------------------------------------
+
+One run of ``.ci/run`` on a fresh clone of commit 2214f92 (``m_axis_tvalid``
+gated by ``rst_n``), with an empty ``HOME``, passed every step (9 passed)
+in 17 min 11 s (``ci-place`` 879 s, ``ci-early`` 115 s, ``ci-floorplan``
+6 s, ``ci-scan`` 29 s; beside them ``ci-model`` 2 s, ``ci-xprop`` 14 s,
+``ci-signoff`` 118 s, ``ci-revb`` 104 s, ``ci-compact-floorplan`` 89 s).
+It ran beside the derivative's ECO of run r55b (one OpenROAD session at
+eight threads).
